@@ -1,0 +1,293 @@
+Specification of the HTF sector processor
+=========================================
+
+``htf_sector`` is the Hough-transform track finder of one sector of the
+Level-1 track trigger. Each event brings up to 64 stubs on each of four stub
+links from the stub router on the west edge. Every stub votes into an array of
+``NUM_COLUMNS`` q/pT columns by 32 phi rows. After the event, every cell that
+holds stubs on at least the programmed number of layers is sent east to the
+Kalman fitter as a track candidate, followed by its stubs. The block is one
+flat hard macro in ASAP7, closed at 709 ps at the SS corner (0.63 V, 100 C).
+
+What is seen at the ports and registers is given in the interface document
+(*Interface of the HTF sector processor*). This document gives the structure,
+the pipeline, the floorplan and clocking, and the sizes and margins derived
+from them.
+
+Units
+-----
+
+================  ==================  ==================================================
+Unit              Copies              Function
+================  ==================  ==================================================
+``htf_link_in``   4                   port registers, stub index, stub store write, overflow count
+``htf_transform`` 4                   constant select, phi step and bend products, column window
+``htf_column``    ``NUM_COLUMNS``     phi at the column's two edges for each link, row bins, requests
+``htf_bank_queue`` ``NUM_BANKS``      ordered accept or drop of up to 16 requests a cycle, queue,
+                                      touched bits, bank write
+``htf_readout``   1                   bank scanners, threshold and duplicate test, candidate walk,
+                                      stub fetch, fitter words, 48-candidate limit
+``htf_event_ctl`` 1                   sync check, event number and parity, configuration copies,
+                                      drain timer, readout start
+``htf_axi_slave`` 1                   AXI4-Lite protocol on ``axi_clk``
+``htf_csr``       1                   configuration registers, counter clear strobes, read mux
+``htf_sat_counter`` 22 (at 28 columns) 16-bit saturating counter with clear
+``htf_rf128x64``  ``NUM_BANKS`` + 4   wrapper of the 128 x 64 register file macro
+``htf_clock_gate`` per gated unit     wrapper of the integrated clock gate with test enable
+``htf_reset_sync`` 3                  two-flop reset synchronizer
+================  ==================  ==================================================
+
+The memories are the 14 accumulator banks (``u_bank_ram``) and the four stub
+stores (``u_stub_ram``), all ``fakeregfile_128x64`` behind ``htf_rf128x64``.
+Both ports of the macro run on ``clk``. The banks are written by their queues
+and read by the readout, and the stub stores are written by the link units and
+read by the readout. A write and a read in one cycle always address different
+halves.
+
+=============  ==============================  ================================
+Memory         Address                         Word
+=============  ==============================  ================================
+bank ``k``     6 parity, 5 column bit, 4:0 row  cell word (interface document)
+stub store i   6 parity, 5:0 stub index        stub word, bits 63:51 written as 0
+=============  ==============================  ================================
+
+Pipeline
+--------
+
+A stub presented in cycle ``n`` moves through these registers. Stage registers
+of the transform and column units carry their stage prefix in their names
+(``t1_``, ``t2_``, ``c1_``), and the stage report finds them by it.
+
+=====  ==========================  ===================================================
+Edge   Registers loaded            Logic in the cycle before
+=====  ==========================  ===================================================
+n      port registers              none (stub word, valid, sync)
+n+1    ``t1_`` (transform)         sync acceptance, stub index, constant select by layer,
+                                   partial products of ``r * 3277`` and ``bend * bend_scale``
+n+2    ``t2_`` (transform)         product sums, step, window centre, first and last column,
+                                   clip; these are the broadcast registers
+n+3    ``c1_`` (column)            broadcast wire, ``phi + (e - NUM_COLUMNS/2) * step`` for
+                                   both edges, row bins, range and window test
+n+4    queue entries               ordered accept of up to 16 requests, drop count
+n+5    bank write registers        head entry, touched bit, word and mask
+n+6    bank                        the bank stores the first write of the stub
+n+9    bank                        the bank stores the fourth write of the stub to one bank
+=====  ==========================  ===================================================
+
+The transform latency, from the stub at the port to the edge at which the bank
+stores its last write, is therefore 10 cycles (edges ``n`` to ``n+9``) for the
+worst stub, against the specification's 15.
+
+The arithmetic stages are ``t1_``, ``t2_`` and ``c1_``. Each must use between 55%
+and 100% of the period in the stage report (period minus the worst slack into
+the stage, over the period).
+
+The broadcast registers ``t2_`` drive ``NUM_COLUMNS`` column units spread over
+the width of the core. The clone stage copies them next to their sinks after
+global placement, and the wire from the west band to the last column is
+budgeted inside the ``c1_`` stage.
+
+Arithmetic
+----------
+
+The constants, from the interface document, are ``K = 3277``, the folded
+offset ``2048 * 3277 = 6711296``, the step shift 12, the row width 2048
+(shift 11) and the window shift 9.
+
+=================  ======  =========================================
+Quantity           Width   Range
+=================  ======  =========================================
+``r * 3277``       24      0 to 13419315
+``step``           12      -1639 to 1637
+``bend * scale``   16      -32736 to 31713
+window centre      8       -50 to 75 at 28 columns
+``phi_e``          17      -58992 to 58991 at 32 columns
+``row``            6       -13 to 44, written only within 0 to 31
+=================  ======  =========================================
+
+Because ``|step|`` is below the row width, the rows at the two edges of a
+column differ by at most one, and each column needs one or two writes.
+
+Unit interfaces
+---------------
+
+All signals are on ``clk`` unless stated. Arrays are indexed by link (0 to 3),
+layer (0 to 5) or bank (0 to ``NUM_BANKS - 1``).
+
+``htf_event_ctl``
+
+=====================  ===  ==============================================================
+Signal                 Dir  Meaning
+=====================  ===  ==============================================================
+``stub_sync``          in   the port
+``cfg_threshold``      in   3 bits, from ``htf_csr`` on ``axi_clk``
+``cfg_bend_scale``     in   6 x 10 bits, from ``htf_csr``
+``cfg_bend_tol``       in   6 x 3 bits, from ``htf_csr``
+``sync_error_clear``   in   clear strobe, from ``htf_csr``
+``evt_accept``         out  in cycle ``n+1``: the sync in the port register is accepted
+``evt_open``           out  in cycle ``n+1``: an event is open for the stubs in the port registers
+``evt_parity``         out  in cycle ``n+1``: parity of that event
+``fill_bend_scale``    out  6 x 10, constants of that event (the ``htf_csr`` values when ``evt_accept``)
+``fill_bend_tol``      out  6 x 3, as above
+``rd_start``           out  one-cycle pulse, ``DRAIN_CYCLES`` after an accepted sync closes an event
+``rd_parity``          out  parity of the event to read, held from ``rd_start`` on
+``rd_event``           out  16 bits, its event number, held
+``rd_threshold``       out  3 bits, its threshold, held
+``sync_error_count``   out  16 bits
+=====================  ===  ==============================================================
+
+``htf_link_in`` (parameter ``LINK``)
+
+=====================  ===  ==============================================================
+Signal                 Dir  Meaning
+=====================  ===  ==============================================================
+``stub_data``          in   64 bits, the port
+``stub_valid``         in   the port
+``evt_accept``         in   from ``htf_event_ctl``
+``evt_open``           in
+``evt_parity``         in
+``overflow_clear``     in   clear strobe, from ``htf_csr``
+``store_wr_en``        out  stub store write, registered at edge ``n+1``
+``store_wr_addr``      out  7 bits
+``store_wr_data``      out  64 bits
+``lk_valid``           out  in cycle ``n+1``: the stub in the port register is accepted
+``lk_data``            out  51 bits, the port register's bits 50:0
+``lk_pointer``         out  8 bits, link and stub index
+``lk_parity``          out
+``overflow_seen``      out  2 bits, one for each parity: a stub of that event was dropped
+``overflow_count``     out  16 bits
+=====================  ===  ==============================================================
+
+``htf_transform``
+
+=====================  ===  ==============================================================
+Signal                 Dir  Meaning
+=====================  ===  ==============================================================
+``lk_valid`` and the   in   from ``htf_link_in``, taken into ``t1_`` at edge ``n+1``
+rest of ``lk_*``
+``fill_bend_scale``    in   from ``htf_event_ctl``
+``fill_bend_tol``      in
+``bc_valid``           out  ``t2_`` register: the stub votes (layer below 6, window not empty)
+``bc_parity``          out  ``t2_``
+``bc_layer``           out  ``t2_``, 3 bits
+``bc_pointer``         out  ``t2_``, 8 bits
+``bc_phi``             out  ``t2_``, 16 bits signed
+``bc_step``            out  ``t2_``, 12 bits signed
+``bc_first``           out  ``t2_``, 5 bits, first column of the window
+``bc_last``            out  ``t2_``, 5 bits, last column of the window
+=====================  ===  ==============================================================
+
+``htf_column`` (parameter ``COLUMN``), for each link ``l``, all ``c1_``
+registers:
+
+=====================  ===  ==============================================================
+Signal                 Dir  Meaning
+=====================  ===  ==============================================================
+``bc_*``               in   the four transforms' broadcast registers
+``req_lo_valid``       out  4 bits: write the lower row
+``req_hi_valid``       out  4 bits: write the upper row (only when it differs)
+``req_row_lo``         out  4 x 5 bits
+``req_row_hi``         out  4 x 5 bits
+``req_layer``          out  4 x 3 bits
+``req_pointer``        out  4 x 8 bits
+``req_parity``         out  4 bits
+=====================  ===  ==============================================================
+
+``htf_bank_queue`` (parameter ``BANK``)
+
+=====================  ===  ==============================================================
+Signal                 Dir  Meaning
+=====================  ===  ==============================================================
+``req_*``              in   from columns ``2k`` (column bit 0) and ``2k+1`` (column bit 1)
+``evt_accept``         in   with ``evt_parity``: clear that half's touched bits and drop flag
+``evt_parity``         in
+``drop_clear``         in   clear strobe, from ``htf_csr``
+``bank_wr_en``         out  bank write, registered at edge ``n+5``
+``bank_wr_addr``       out  7 bits
+``bank_wr_data``       out  64 bits
+``bank_wr_mask``       out  64 bits
+``touched``            out  128 bits, by bank address
+``drop_seen``          out  2 bits, one for each parity
+``drop_count``         out  16 bits
+=====================  ===  ==============================================================
+
+``htf_readout``
+
+=====================  ===  ==============================================================
+Signal                 Dir  Meaning
+=====================  ===  ==============================================================
+``rd_start``           in   from ``htf_event_ctl``, with ``rd_parity``, ``rd_event``,
+                            ``rd_threshold``
+``touched``            in   ``NUM_BANKS`` x 128
+``drop_seen``          in   ``NUM_BANKS`` x 2
+``overflow_seen``      in   4 x 2
+``bank_rd_en``         out  ``NUM_BANKS``, bank reads
+``bank_rd_addr``       out  ``NUM_BANKS`` x 7
+``bank_rd_data``       in   ``NUM_BANKS`` x 64, one cycle after the read
+``store_rd_en``        out  4, stub store reads
+``store_rd_addr``      out  4 x 7
+``store_rd_data``      in   4 x 64
+``cand_clear``         in   clear strobe, from ``htf_csr``
+``trk_data``           out  the port, registered
+``trk_valid``          out  the port, registered
+``cand_overflow_count`` out 16 bits
+=====================  ===  ==============================================================
+
+``htf_axi_slave`` and ``htf_csr`` are on ``axi_clk``. The slave turns the AXI
+handshakes into one register write strobe and one register read strobe with
+their addresses, and ``htf_csr`` answers with the data and the error flag in
+the same cycle. ``htf_csr`` holds the configuration registers, drives one
+clear strobe for each counter (high for exactly one ``axi_clk`` cycle, reset
+to 0), and reads the counters, which are ``clk`` registers.
+
+Readout
+-------
+
+The readout is done in two passes. In the first pass every bank scanner reads
+its 64 cells of the event's half without stopping, column ``2k`` rows 0 to 31
+and then column ``2k+1``, tests the touched bit, the threshold and the
+duplicate rule, and sets a 64-bit candidate flag register. Each scanner also
+counts its flags, and the sum over the banks is the event's number of
+candidates found. In the second pass the readout walks the flags in bank
+order and bit order (the interface's column and row order), reads each flagged
+word again from its bank, and sends the header and, one word a cycle, the
+stub words read from the stub stores. The next flagged word is read while the
+current candidate's stubs are sent, so words leave without gaps. After the
+48th candidate the walk stops and the trailer is sent.
+
+The bound follows from the passes: ``DRAIN_CYCLES`` (32) to the start, 64
+reads and a few cycles of pipeline for the first pass, and at most
+``48 * 7 + 1 = 337`` words in the second. The interface states
+``32 + 64 + 337 + 31 = 464`` cycles, which leaves 31 cycles for pipeline
+fill at the starts of both passes.
+
+Clocks and resets
+-----------------
+
+``axi_clk`` is ``clk`` divided by two at the source, with coinciding rising
+edges. Every path between the two clocks is timed at one ``clk`` period (709
+ps) and needs no synchronizer.
+
+* Configuration registers (``axi_clk``) are read by ``htf_event_ctl`` at the
+  edge after an accepted sync's port register edge. The value is stable for at
+  least one ``clk`` cycle before that edge.
+* Counter values (``clk``) are read by ``htf_csr`` at the read handshake. The
+  read captures one consistent value.
+* A counter clear is a strobe that ``htf_csr`` holds high for one ``axi_clk``
+  cycle. The counter acts on its rising edge, seen as the strobe high and its
+  ``clk`` copy low, so the clear acts exactly once, at the ``clk`` edge one
+  cycle after the handshake. A toggle is not used, because a reset of the AXI
+  side alone would return it to 0 and clear a counter that belongs to
+  ``clk``. The strobe resets to 0, so an AXI reset clears nothing.
+
+Each reset has a two-flop synchronizer of plain flops with asynchronous clear
+behind ``htf_reset_sync``. All other registers reset synchronously. Valid
+bits, counters, state machines, touched bits and configuration registers are
+reset, and datapath registers are not. A third synchronizer brings ``rst_n``
+onto ``axi_clk``, so that ``htf_csr`` knows when counter accesses must answer
+SLVERR. In test mode the synchronizer outputs are forced inactive.
+
+Clock gates are instantiated through ``htf_clock_gate`` on the transform
+pipelines, the column units, the bank queues and the readout, which are idle
+for most of each event. Their test enable is ``test_mode``. In shift
+(``scan_en`` high) the bank and stub store enables are held low.

@@ -1,0 +1,19 @@
+// simulation model of the kit's integrated clock gate: latch open while CLK is low
+module ICGx1_ASAP7_75t_R (
+  output wire GCLK,
+  input  wire ENA,
+  input  wire SE,
+  input  wire CLK
+);
+
+  reg enable_latched;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
