@@ -291,3 +291,38 @@ Clock gates are instantiated through ``htf_clock_gate`` on the transform
 pipelines, the column units, the bank queues and the readout, which are idle
 for most of each event. Their test enable is ``test_mode``. In shift
 (``scan_en`` high) the bank and stub store enables are held low.
+
+Queue depth and drain delay
+---------------------------
+
+Each bank takes one write a cycle. A nominal event (64 stubs a link, spread
+over the event at one stub every eight cycles or more on each link, with
+random fields) brings each bank well under one request a cycle on average, and
+bursts of up to 16 requests a cycle when the four links hit one bank at once.
+A queue of 8 entries absorbs the bursts of the nominal workload with no drop
+(see the workload run in the verification plan), and drops are counted and
+flagged when a burst exceeds it.
+
+The last request of an event enters its queue at edge ``s + 3``, where ``s``
+is the cycle of the closing sync (stub presented in cycle ``s - 1``). It leaves
+the queue at most 8 cycles later and is stored two edges after that, by edge
+``s + 13``. The readout's first bank read follows ``rd_start``, which
+``htf_event_ctl`` raises ``DRAIN_CYCLES`` (32) cycles after it accepted the
+sync, so the drain has 19 cycles of margin.
+
+Readout bound
+-------------
+
+=====================================  ======
+Part                                   Cycles
+=====================================  ======
+drain delay D                          32
+first pass, 64 reads                   64
+second pass, 48 candidates of 7 words  336
+trailer                                1
+pipeline fill of both passes           31
+**bound from the closing sync**        **464**
+=====================================  ======
+
+The next event can clear the half being read no earlier than 630 cycles after
+the closing sync, so the readout ends with 166 cycles to spare.

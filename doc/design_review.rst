@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Each finding below was shown with a
+failing case, and the plan was changed before the RTL was written. A second
+set of cases (S1 to S3) came from a later reading of the plan and the
+requirements. The last column names the test or run that covers the finding,
+from the verification plan (*Verification plan*) or the layout flow.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - With per-bank FIFOs of two to four entries and a merge in column
+       order, three candidates at rows 0 to 2 of the even column of every
+       bank stall each scanner, and the trailer leaves about 890 cycles after
+       the close. An event with several hundred candidates also overruns,
+       because every excess candidate passes the merge. The next event then
+       clears the half that is still being read.
+     - high
+     - Two-pass readout. Every scanner reads its 64 cells without stopping
+       into a flag register, the walk rereads each flagged word, and the
+       walk stops after 48. The bound is stated in the interface (464
+       cycles).
+     - Bench runs with 3 candidates in every bank, 5 in banks 1 to 13,
+       several hundred candidates and 48 in the last bank, with the bound
+       asserted on every event of every run.
+   * - R2
+     - Clones made after scan stitching have their scan input tied or
+       shared, and no chain reads them, while a shift simulation of the
+       existing chains still passes.
+     - high
+     - The layout stages run global placement, cloning, scan stitching and
+       detailed placement in that order, and the chain check counts every
+       scan flop against the chains.
+     - Scan shift simulation through all 16 chains on the routed netlist, and
+       the chain count of the floorplan and scan check.
+   * - R3
+     - A stage holding only the field decode, the subtraction of the
+       reference radius and the constant select uses about 37% of the period,
+       below the 55% floor.
+     - high
+     - The reference radius is folded into the step product as a constant
+       term, the decode stage is removed, and the stages are balanced from
+       trial synthesis.
+     - Stage report on the placed database, and on the routed database for
+       the hand-off.
+   * - R4
+     - Sync N copies threshold 4, software writes 6 during event N, and the
+       readout of event N tests its cells against the 6 copied at sync N+1.
+     - medium
+     - Two configuration copies selected by event parity. The readout uses
+       the copy of its own event.
+     - Bench run with a threshold write between two syncs, checked against
+       the model, which applies each event's own values.
+   * - R5
+     - After a 64-stub event, a sync and a stub arrive in one cycle. The stub
+       takes index 64 of the old event and is dropped.
+     - medium
+     - A stub presented with an accepted sync belongs to the new event: new
+       parity, index 0 and the new constants, with the constants bypassed
+       from the configuration registers in the accept cycle.
+     - Bench run with a sync and a stub in one cycle after a 64-stub event,
+       with and without a configuration change between the events.
+   * - R6
+     - A clear held for one ``axi_clk`` cycle is seen at two ``clk`` edges,
+       so a drop counted at the second edge is cleared.
+     - medium
+     - The counter acts on the rising edge of the clear strobe only (see S2
+       for why a toggle is not used).
+     - Bench run with a drop one and two ``clk`` cycles after the clear acts,
+       and a clear in each ``clk`` phase.
+   * - R7
+     - After both resets and no configuration write, the first sync copies
+       unknown values and ``trk_valid`` is unknown in a four-state
+       simulation. A threshold of 7 passes no cell.
+     - medium
+     - The configuration registers reset to stated values, and a threshold
+       write outside 4 to 6 answers SLVERR and changes nothing.
+     - Four-state simulation after reset, and bench writes of 3 and 7.
+   * - R8
+     - A 15 um gap beside each 8.36 um bank needs a 23.4 um pitch, which
+       leaves 36 um for the west band and the east end.
+     - medium
+     - The kit's end cap is its tap cell, so narrow gaps keep tapped rows.
+       Gaps are sized for the queue logic, and the specification gives the
+       macro pitch for 14, 28 and 32 columns.
+     - Tap rule of the early sign-off run on the placed DEF, and the
+       floorplan check.
+   * - R9
+     - The latency table kept two spare cycles while saying that no stage
+       could be added for the broadcast wire.
+     - medium
+     - The broadcast registers are the output of the window stage, the wire
+       is budgeted in the column edge stage with clones at their sinks, and
+       no wire-only stage is added.
+     - Placed timing of the ``c1_`` stage, the stage report, and the latency
+       test of the worst stub.
+   * - R10
+     - The unit estimate picks 26 columns (17 memories), while the floorplan
+       named 14 banks and the outline was sized for 18 macros.
+     - medium
+     - The floorplan, the macro count and the outline are derived from the
+       chosen ``NUM_COLUMNS``, which follows the synthesized cell count.
+     - Floorplan check on the full-size placed design at the chosen value.
+   * - R11
+     - Swapping about 8,900 flops for scan flops after the core was sized at
+       58% gives 60.6%.
+     - medium
+     - The core is sized from the cell area after the scan swap.
+     - Utilization figure of the floorplan check.
+   * - S1
+     - The port delays were referenced to the clock at its port. With a
+       300 ps tree, a stub launched by the router 285 ps after its own
+       (equally late) clock is timed as if 703 ps remained, where only 403 ps
+       do, and a slow input path signs off.
+     - high
+     - Port delays count from the mean clock arrival at the port registers
+       (``at_mean_arrival``), and the tree has a target range of 300 to
+       380 ps, which matches the neighbours on the same chip tree.
+     - Sign-off timing and port skew on the routed design, and the clock
+       insertion check.
+   * - S2
+     - With a toggle for the counter clear, a reset of the AXI side alone
+       returns the toggle to 0, the ``clk`` side sees a change and clears a
+       counter that had counted 200 drops. After an even number of clears
+       the fault is hidden.
+     - medium
+     - The clear is a strobe that resets to 0 and acts on its rising edge in
+       ``clk``, so an AXI reset clears nothing.
+     - Bench run with an AXI reset alone after an odd number of clears of a
+       counter that holds drops.
+   * - S3
+     - The pointer bits of layers that a cell never received were left
+       undefined. A cell whose first writer was stub X (row 4 only) and its
+       neighbour whose first writer was stub Y hold the same stubs but
+       different words, so a duplicate is sent.
+     - medium
+     - The first write of a cell stores zero in every field except its own
+       layer's, pointer bits included.
+     - Bench run with the overwrite case, in which the upper cell must be
+       dropped as a duplicate.
