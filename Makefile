@@ -1,0 +1,106 @@
+NUM_COLUMNS ?= 28
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+
+SYNTH_MK ?= tools/synth.mk
+include $(SYNTH_MK)
+include tools/layout.mk
+
+LAYOUT_DIR ?= build/layout
+SYNTH_NETLIST ?= build/synth/htf_sector.synth.v
+FUNC_SDC ?= constraints/htf_sector.func.sdc
+
+export PLATFORM_DIR THREADS
+export LAYOUT_DIR := $(abspath $(LAYOUT_DIR))
+export NETLIST := $(abspath $(SYNTH_NETLIST))
+export SDC_FILE := $(abspath $(FUNC_SDC))
+
+.PHONY: place check-floorplan check-floorplan-bad picture stage-report clean-layout FORCE
+
+place: $(LAYOUT_DIR)/htf_sector.placed.def
+
+# a stage reruns when the content of its script, settings or inputs changes,
+# or when the database before it is rebuilt
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl
+
+LAYOUT_STAGES := floorplan pdn scan_swap global_place clone scan_stitch detail_place
+
+.SECONDEXPANSION:
+$(patsubst %,$(LAYOUT_DIR)/%.inputs,$(LAYOUT_STAGES)): $(LAYOUT_DIR)/%.inputs: $$(STAGE_INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(STAGE_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+STAGE_INPUTS_floorplan := flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_NETLIST) $(FUNC_SDC)
+STAGE_INPUTS_pdn := flow/pdn.tcl $(FLOW_COMMON)
+STAGE_INPUTS_scan_swap := flow/scan_swap.tcl $(FLOW_COMMON)
+STAGE_INPUTS_global_place := flow/global_place.tcl $(FLOW_COMMON) $(FUNC_SDC)
+STAGE_INPUTS_clone := flow/clone.tcl $(FLOW_COMMON) $(FUNC_SDC)
+STAGE_INPUTS_scan_stitch := flow/scan_stitch.tcl $(FLOW_COMMON) $(FUNC_SDC)
+STAGE_INPUTS_detail_place := flow/detail_place.tcl $(FLOW_COMMON) $(FUNC_SDC)
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/floorplan.inputs
+	$(call run_layout_stage,floorplan,flow/floorplan.tcl)
+
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/pdn.inputs
+	$(call run_layout_stage,pdn,flow/pdn.tcl)
+
+$(LAYOUT_DIR)/3_scan_swap.odb: $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_DIR)/scan_swap.inputs
+	$(call run_layout_stage,scan_swap,flow/scan_swap.tcl)
+
+$(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_DIR)/global_place.inputs
+	$(call run_layout_stage,global_place,flow/global_place.tcl)
+
+$(LAYOUT_DIR)/5_clone.odb: $(LAYOUT_DIR)/4_global_place.odb $(LAYOUT_DIR)/clone.inputs
+	$(call run_layout_stage,clone,flow/clone.tcl)
+
+$(LAYOUT_DIR)/6_scan_stitch.odb: $(LAYOUT_DIR)/5_clone.odb $(LAYOUT_DIR)/scan_stitch.inputs
+	$(call run_layout_stage,scan_stitch,flow/scan_stitch.tcl)
+
+$(LAYOUT_DIR)/7_detail_place.odb $(LAYOUT_DIR)/htf_sector.placed.def &: $(LAYOUT_DIR)/6_scan_stitch.odb $(LAYOUT_DIR)/detail_place.inputs
+	$(call run_layout_stage,detail_place,flow/detail_place.tcl)
+
+# floorplan and scan targets, held against the placed design
+CHECK_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CHECK_ARGS = $(addprefix --lef ,$(CHECK_LEFS)) --settings flow/settings.tcl --floorplan flow/floorplan.tcl
+
+check-floorplan: $(LAYOUT_DIR)/htf_sector.placed.def
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --num-columns $(NUM_COLUMNS) --def $< \
+	  --chains $(LAYOUT_DIR)/scan_chains.txt --figures $(LAYOUT_DIR)/floorplan.txt
+
+# the check must refuse this case for a macro off the core edge, a port off
+# its edge and a chain that changes clock, with exit 1 (2 is unreadable input)
+check-floorplan-bad:
+	@mkdir -p $(LAYOUT_DIR)
+	@$(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --num-columns 14 --def tests/cases/floorplan_bad.def \
+	  --chains tests/cases/floorplan_bad_chains.txt --figures tests/cases/floorplan_bad.txt \
+	  > $(LAYOUT_DIR)/check_floorplan_bad.log; status=$$?; cat $(LAYOUT_DIR)/check_floorplan_bad.log; \
+	  test $$status -eq 1 \
+	  && grep -q 'g_bank\[3\].* is flush with neither' $(LAYOUT_DIR)/check_floorplan_bad.log \
+	  && grep -q 'port trk_valid .* is off the right edge' $(LAYOUT_DIR)/check_floorplan_bad.log \
+	  && grep -q 'chain 0 holds flops on' $(LAYOUT_DIR)/check_floorplan_bad.log \
+	  && echo "check-floorplan-bad: refused as expected" \
+	  || { echo "check-floorplan-bad: the check did not refuse the bad case as expected"; exit 1; }
+
+picture: $(LAYOUT_DIR)/placed.png
+
+$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/htf_sector.placed.def scripts/layout_picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	@test -s $@
+
+# the share of the period that each arithmetic stage uses, read from a saved database
+STAGE_DB ?= 7_detail_place
+CLOCK_TREE_BUILT ?= 0
+export STAGE_DB CLOCK_TREE_BUILT
+
+stage-report: $(LAYOUT_DIR)/$(STAGE_DB).odb
+	$(call run_layout_stage,stage_report,scripts/stage_report.tcl)
+	@cat $(LAYOUT_DIR)/stage_report.txt
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR)

@@ -1,0 +1,55 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db [file join $layout_dir 1_floorplan.odb]
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid, with the block's supply pins on the M9 straps
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+lassign $m5_strap width spacing pitch offset
+add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+lassign $m6_strap width spacing pitch offset
+add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
+lassign $mesh_strap width spacing pitch offset
+add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# a plain via stack from M6 to M8 leaves the M8 straps unconnected, so M7
+# straps run under the M9 straps; the default cut pitches break the V6 and V8
+# spacing rules
+lassign $m7_strap width spacing pitch offset
+add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# register file grids: M5 straps across the macros' M4 strips
+set macro_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [lsearch -exact $macro_cells [$master getName]] < 0} {
+    lappend macro_cells [$master getName]
+  }
+}
+define_pdn_grid -name macros -macro -cells $macro_cells -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+lassign $macro_m5_strap width spacing pitch offset
+add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage 2_pdn

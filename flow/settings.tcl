@@ -1,0 +1,34 @@
+# floorplan
+set target_utilization 0.58
+set utilization_tolerance 0.04
+set aspect_ratio 1.6
+set core_margin 2.16
+set macro_halo 1.08
+set min_tapped_row 14.0
+set min_pin_channel 4.32
+set tap_distance 25
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# layers
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set pin_layers {M4 M5}
+
+# scan
+set scan_chain_count 16
+set scan_axi_chain 15
+
+# placement
+set place_density 0.66
+set clone_max_sinks 24
+
+# cells that the repairs must not pick
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+# power grid straps: width, spacing, pitch and offset in um
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.3}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 3.056 21.6 2.528}
+set mesh_strap {1.6 2.0 21.6 2.0}
+set macro_m5_strap {0.12 0.072 2.16 1.08}
