@@ -1,0 +1,9 @@
+# layout stages in the place-and-route tool, with the log beside the database
+# and the wall time appended to stage_times.txt
+define run_layout_stage
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "layout stage $(1)"
+	@start=$$(date +%s); \
+	  laypnr -exit $(2) > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/stage_times.txt
+endef
