@@ -1,0 +1,229 @@
+Verification plan
+=================
+
+The sector processor is verified at its ports by the self-checking testbench
+``htf_tb``, which drives ``htf_sector`` at its default parameters and compares
+every output in every cycle with a reference model. The model and the
+testbench are written from the interface document (*Interface of the HTF
+sector processor*) alone and do not look inside the design. Two unit-level
+tests complete the plan: a transform latency test that watches the bank write
+ports, and a short four-state simulation that looks for unknown outputs after
+reset.
+
+Reference model
+---------------
+
+The model is the package ``htf_model_pkg``. It runs in step with the
+testbench, one call for each rising edge of ``clk`` and of ``axi_clk``, on the
+values sampled at that edge. It keeps the state that the interface describes,
+and no internal timing of the design except the counting points.
+
+=====================  ==============================================================
+Part                   Behaviour modelled
+=====================  ==============================================================
+Transform              floored phi step, edge phi, row bins, window centre, clipping,
+                       empty windows, rows outside 0 to 31 (no request), layers 6 and 7
+Events                 first sync after reset, 630-cycle rule, stub in the sync cycle,
+                       stub index, 64-stub limit, stubs with no open event, event number
+Configuration          registers on ``axi_clk``, copied at each accepted sync, reset by
+                       ``axi_rst_n``
+Bank queues            requests of one cycle ordered by link, column and row, accept up
+                       to ``QUEUE_DEPTH - m``, one write a cycle from the head
+Cells                  first write of an event clears the word, later writes replace
+                       their own layer field, in queue order
+Readout                threshold of the event, duplicate rule, column and row order,
+                       48-candidate limit, header, stub and trailer words and flags
+Counters               increment at the stated edges, clear at the ``clk`` edge after
+                       the handshake, saturation, reset by ``rst_n`` only
+AXI slave              responses, read data, SLVERR cases, counter access in core reset
+=====================  ==============================================================
+
+Readout words are released to the checker ``DRAIN_CYCLES`` after the close.
+The increment of ``CAND_OVERFLOW`` has no fixed edge, so the model accepts
+either value of that counter from the readout start to the edge of the trailer,
+including every order of that increment against a clear in the same window.
+
+Checks
+------
+
+==================  =============================================================
+Check               Rule
+==================  =============================================================
+fitter words        every word equal to the model's next word, in order, with
+                    ``trk_valid`` free to drop between words
+fitter idle         ``trk_data`` zero while ``trk_valid`` is low
+readout bound       trailer of each event at most 464 cycles after the cycle of
+                    its closing sync, asserted on every event of every run
+write channel       ``awready`` equal to ``wready``, and high only with both
+                    valids and ``bvalid`` low
+write response      ``bvalid`` exactly as the handshakes give it, ``bresp`` as the
+                    model, zero while ``bvalid`` is low
+read channel        ``arready`` equal to not ``rvalid`` in every cycle outside
+                    reset, ``rvalid`` exactly as the handshakes give it
+read data           ``rdata`` and ``rresp`` as the model, zero while ``rvalid``
+                    is low
+liveness            every write and read accepted and answered within 64 cycles
+end of run          no word left unsent and no event left without a trailer
+==================  =============================================================
+
+Every output is compared as a four-state value, so an unknown output fails the
+check that reads it. Outputs are judged from the second edge in reset on,
+because the register files and the flops may start in any state.
+
+Stimulus
+--------
+
+``clk`` takes its period from ``+period_ns``, and ``axi_clk`` toggles with every
+rising edge of ``clk`` in the same process, so that both clocks rise in the same
+time step. The testbench drives every input at a falling edge of ``clk``, so
+that it is stable at the next rising edge, and samples at the rising edge. It
+keeps its own copies of the three two-flop reset synchronizers to know, for each
+edge, whether each domain is in reset. Stub and sync stimulus runs in the test
+process, and the AXI master runs writes and reads in their own processes. The
+master can present the write data before, with or after the address, and can
+hold ``bready`` or ``rready`` low for a few cycles. All random choices come from
+``$urandom`` seeded by ``+seed`` (default 1).
+
+In the workload, link ``i`` presents stub ``j`` of an event no earlier than
+cycle ``9j + 2i`` of the event, which ends the 64th stub in cycle 574 of 630.
+Each event holds 8 to 10 straight tracks of six layers, spread over the links,
+and random stubs to 64 on every link, in random order. A stub is held back a
+cycle while the model reports that its requests would overflow a bank queue.
+With the reset constants no stub has had to wait, and the run fails if any
+request is dropped or any stub overflows.
+
+Runs
+----
+
+The runs are selected by ``+test=NAME`` and each has a watchdog on its cycle
+count. The times are for the two-state simulator on this machine.
+
+============  ======================================================  =====================  ========
+Run           Stimulus                                                Finding or rule        Time (s)
+============  ======================================================  =====================  ========
+workload      16 events of 630 cycles with 64 stubs on every link,    event rate, activity   0.2
+              counter reads, prints ``FIGURE readout_cycles``         for power
+readout       five events: 3 candidates in rows 0 to 2 of every       R1, 48-candidate       0.1
+              even column (42), 5 in rows 27 to 31 of the odd         limit, windows
+              column of banks 1 to 13 (65), every cell (896), 48      clipped at both edges
+              six-layer candidates in bank 13, and 49 with one in
+              column 0, then a clear of ``CAND_OVERFLOW``
+config        reset values, ``THRESHOLD`` writes of 3, 7 and six      R4, R5, R7, register   0.2
+              other values, a read and a write of ``THRESHOLD`` at    map, strobes
+              one edge, every partial strobe, a read and a write of
+              every word address, threshold and constants changed
+              between syncs with the handshake one edge before, at
+              and after a sync, a 65th stub before and a stub with
+              a sync after a 64-stub event, with new constants
+counters      clears while a counter counts on every edge (stub       R6, counting points    0.1
+              overflow before the first sync, drops in banks 6 and
+              7 from all links, a sync in every cycle), clears
+              started in both ``clk`` phases and back to back, a
+              clear and a read at one edge, ``CAND_OVERFLOW`` read
+              during a readout
+saturation    a sync and a stub on every link in every cycle for      saturation at 65535,   0.9
+              73,600 cycles, then clears while counting               clear
+events        stubs before the first sync, early syncs with stubs,    event rules, cell      0.1
+              syncs 629 and 630 cycles after, 65 and 70 stubs on a    word rule, duplicate
+              link, layers 6 and 7, the overwrite case (rows 4 and    rule, windows, drops
+              5, rows 0 and 1, rows 30 and 31), two stubs of one
+              layer on one cell in one cycle, a late sync, windows
+              beyond both edges and rows below 0 and above 31, a
+              2000-cycle event, full queues with drops from all
+              links, drops across an event boundary, three events
+              with random constants
+core_reset    a reset in the middle of a 337-word readout, then 8     core reset, counter    0.2
+              resets of the core alone for 2 to 16 cycles at          access in reset
+              random points, counter and configuration accesses
+              during reset, sync or stub in the first cycle after
+axi_reset     10 resets of the AXI side alone during a write or       AXI reset, transfer    0.1
+              read, a transfer in the first cycle after, valids       in the first cycle,
+              held during a reset, resets with a write and with a     no transfer and no
+              read response held, an event accepted during the        clear by reset
+              reset, a reset after 1 and after 3 clears of
+              ``SYNC_ERRORS``
+reset_both    8 rounds of random traffic then both resets at their    minimum lengths,       0.1
+              minimum length 0 to 3 cycles apart, a reset of each     reset of a transfer
+              domain in each of 10 cycles of a counter clear, the     between the clocks
+              core reset released at 8 offsets against a clear
+random        30 rounds of random stubs, syncs, constants and AXI     all                    0.3
+              accesses with partial strobes and backpressure
+============  ======================================================  =====================  ========
+
+All ten runs take about 2.3 s together in the two-state simulator and about
+6 s in the four-state simulator. The directed runs also check that their
+stimulus still reaches its cases (empty and clipped windows, rows out of range,
+duplicates, events over 48 candidates, a read and a write at one edge,
+saturated counters, resets during a readout and during a response), and fail
+if it does not. Every run has passed with seeds 1 to 220 in the two-state
+simulator and with seeds 1 to 9 in the four-state simulator.
+
+Unit tests
+----------
+
+The transform latency test (``htf_latency_tb``) opens an event and then
+presents one stub (layer 0, bend 0, r 4095, phi -1 with the reset constants)
+that writes rows 15 and 16 of column 14 and rows 16 and 17 of column 15, four
+writes to bank 7. It watches the write enable of every bank wrapper and counts
+the edges from the one that samples the stub to the one at which bank 7 stores
+its last write, both included. It checks the number of writes to each bank and
+the four addresses, prints ``FIGURE transform_latency_cycles``, and fails above
+15 cycles or the limit given by ``+max_latency``. It measures 10 cycles. This
+is the unit-level test of finding R9.
+
+The x-propagation test (``htf_xprop_tb``) runs in the four-state simulator with
+the register files uninitialized. It holds both resets for 8 cycles, then runs
+AXI reads and writes, one event with a six-layer cell and a closing sync, and
+checks at every falling edge of ``clk`` from the third edge in reset on that
+no control output is unknown, nor ``trk_data``, ``s_axi_rdata`` or
+``s_axi_bresp`` while its valid is high. With ``+skip_reset`` it must fail.
+This covers the four-state part of finding R7.
+
+Running
+-------
+
+The targets are in the simulation make include under ``tools/``, and run from
+the repository root into ``build/bench/``.
+
+======================  =============================================================
+Target                  Action
+======================  =============================================================
+``bench``               builds the testbench in the two-state simulator and runs all runs
+``bench-four-state``    the same runs in the four-state simulator
+``latency``             the transform latency test
+``xprop``               the x-propagation test
+``sim-selftest``        an unknown run, a latency limit of 9 and a missing reset, each
+                        of which must fail
+======================  =============================================================
+
+A target fails when its simulator is missing or when a run does not end with
+its pass line (``BENCH PASS``, or ``TEST PASS`` for the unit tests).
+
+Choices where the interface is open
+-----------------------------------
+
+The testbench settles these points as follows until the interface states them.
+
+* A write request for a row outside 0 to 31 is not made, so it takes no queue
+  entry and is never counted as a drop.
+* ``arready`` is not checked while the AXI side is in reset. From the first
+  cycle after the reset ends it must equal not ``rvalid``.
+* Outside one directed case, the master drives no valid while the AXI side is
+  in reset. In that case the valids are dropped before the reset ends, and the
+  testbench checks that no response follows and no register changes.
+* ``CAND_OVERFLOW`` may change at any edge from ``DRAIN_CYCLES`` after the close
+  to the edge of the trailer.
+* No sync is presented at a ``clk`` edge that falls between a fall of
+  ``axi_rst_n`` and the next ``axi_clk`` edge. There the interface gives the
+  event the reset values, while configuration registers with a synchronous
+  reset would still hold the written ones.
+
+Not yet checked
+---------------
+
+* The event number is not taken past 65535, so its wrap is not seen.
+* ``DROP_COUNT`` and ``CAND_OVERFLOW`` are not driven to saturation. The
+  saturating counter is exercised through ``STUB_OVERFLOW`` and ``SYNC_ERRORS``.
+* Test mode, scan shift and ``scan_out`` are outside the testbench.
+* The sync in the phase of an AXI reset named above is not tested.
+* The testbench has not yet been run on the synthesized or the routed netlist.
