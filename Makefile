@@ -17,15 +17,22 @@ export LAYOUT_DIR := $(abspath $(LAYOUT_DIR))
 export NETLIST := $(abspath $(SYNTH_NETLIST))
 export SDC_FILE := $(abspath $(FUNC_SDC))
 
-.PHONY: place check-floorplan check-floorplan-bad picture stage-report clean-layout FORCE
+.PHONY: place cts route eco gds views layout check-floorplan check-floorplan-bad picture stage-report \
+  clean-layout FORCE
 
 place: $(LAYOUT_DIR)/htf_sector.placed.def
+cts: $(LAYOUT_DIR)/8_clock_tree.odb
+route: $(LAYOUT_DIR)/10_detail_route.odb
+eco: $(LAYOUT_DIR)/htf_sector.final.def
+gds: $(LAYOUT_DIR)/htf_sector.final.gds
+layout: gds
 
 # a stage reruns when the content of its script, settings or inputs changes,
 # or when the database before it is rebuilt
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 
-LAYOUT_STAGES := floorplan pdn scan_swap global_place clone scan_stitch detail_place
+LAYOUT_STAGES := floorplan pdn scan_swap global_place clone scan_stitch detail_place \
+  clock_tree global_route detail_route eco
 
 .SECONDEXPANSION:
 $(patsubst %,$(LAYOUT_DIR)/%.inputs,$(LAYOUT_STAGES)): $(LAYOUT_DIR)/%.inputs: $$(STAGE_INPUTS_$$*) FORCE
@@ -40,6 +47,10 @@ STAGE_INPUTS_global_place := flow/global_place.tcl $(FLOW_COMMON) $(FUNC_SDC)
 STAGE_INPUTS_clone := flow/clone.tcl $(FLOW_COMMON) $(FUNC_SDC)
 STAGE_INPUTS_scan_stitch := flow/scan_stitch.tcl $(FLOW_COMMON) $(FUNC_SDC)
 STAGE_INPUTS_detail_place := flow/detail_place.tcl $(FLOW_COMMON) $(FUNC_SDC)
+STAGE_INPUTS_clock_tree := flow/clock_tree.tcl flow/corners.tcl $(FLOW_COMMON) $(FUNC_SDC)
+STAGE_INPUTS_global_route := flow/global_route.tcl flow/corners.tcl $(FLOW_COMMON) $(FUNC_SDC)
+STAGE_INPUTS_detail_route := flow/detail_route.tcl flow/corners.tcl $(FLOW_COMMON) $(FUNC_SDC)
+STAGE_INPUTS_eco := flow/eco.tcl flow/corners.tcl $(FLOW_COMMON) $(FUNC_SDC)
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/floorplan.inputs
 	$(call run_layout_stage,floorplan,flow/floorplan.tcl)
@@ -61,6 +72,66 @@ $(LAYOUT_DIR)/6_scan_stitch.odb: $(LAYOUT_DIR)/5_clone.odb $(LAYOUT_DIR)/scan_st
 
 $(LAYOUT_DIR)/7_detail_place.odb $(LAYOUT_DIR)/htf_sector.placed.def &: $(LAYOUT_DIR)/6_scan_stitch.odb $(LAYOUT_DIR)/detail_place.inputs
 	$(call run_layout_stage,detail_place,flow/detail_place.tcl)
+
+$(LAYOUT_DIR)/8_clock_tree.odb: $(LAYOUT_DIR)/7_detail_place.odb $(LAYOUT_DIR)/clock_tree.inputs
+	$(call run_layout_stage,clock_tree,flow/clock_tree.tcl)
+
+$(LAYOUT_DIR)/9_global_route.odb: $(LAYOUT_DIR)/8_clock_tree.odb $(LAYOUT_DIR)/global_route.inputs
+	$(call run_layout_stage,global_route,flow/global_route.tcl)
+
+$(LAYOUT_DIR)/10_detail_route.odb $(LAYOUT_DIR)/htf_sector.routed.def &: $(LAYOUT_DIR)/9_global_route.odb \
+  $(LAYOUT_DIR)/detail_route.inputs
+	$(call run_layout_stage,detail_route,flow/detail_route.tcl)
+
+# the ECO stage leaves a routed design that meets timing as it is
+$(LAYOUT_DIR)/11_eco.odb $(LAYOUT_DIR)/htf_sector.final.def $(LAYOUT_DIR)/htf_sector.final.v &: \
+  $(LAYOUT_DIR)/10_detail_route.odb $(LAYOUT_DIR)/eco.inputs
+	$(call run_layout_stage,eco,flow/eco.tcl)
+
+# standard cells from the PDK's layouts; the register files have none and stay empty black boxes
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LAYOUT_DIR)/htf_sector.final.gds: $(LAYOUT_DIR)/htf_sector.final.def scripts/merge_gds.py
+	@echo "layout stage gds"
+	@start=$$(date +%s); \
+	  $(PYTHON) scripts/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	    --black-box 'fakeregfile_128x64' --top htf_sector --out $@.new > $(LAYOUT_DIR)/gds.log 2>&1 \
+	    || { cat $(LAYOUT_DIR)/gds.log; rm -f $@.new; exit 1; }; \
+	  mv $@.new $@; \
+	  echo "gds $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/stage_times.txt
+
+# hand-off views, each timing corner and each mode in a session of its own
+VIEWS_DIR ?= build/views
+SHIFT_SDC ?= constraints/htf_sector.shift.sdc
+export VIEWS_DIR := $(abspath $(VIEWS_DIR))
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/htf_sector,.lef .v _ss.lib _ff.lib _ss.spef _ff.spef .func.sdc .shift.sdc .gds)
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/htf_sector.lef $(VIEWS_DIR)/htf_sector.v &: $(LAYOUT_DIR)/11_eco.odb flow/abstract_view.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_layout_stage,abstract_view,flow/abstract_view.tcl)
+
+$(VIEWS_DIR)/htf_sector_%.lib $(VIEWS_DIR)/htf_sector_%.spef &: $(LAYOUT_DIR)/11_eco.odb flow/timing_view.tcl \
+  flow/corners.tcl $(FLOW_COMMON) $(FUNC_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_layout_stage,timing_view_$*,flow/timing_view.tcl)
+
+$(VIEWS_DIR)/htf_sector_%.lib $(VIEWS_DIR)/htf_sector_%.spef: export VIEW_CORNER = $*
+$(VIEWS_DIR)/htf_sector.%.sdc: export VIEW_MODE = $*
+$(VIEWS_DIR)/htf_sector.func.sdc: export VIEW_SDC = $(abspath $(FUNC_SDC))
+$(VIEWS_DIR)/htf_sector.shift.sdc: export VIEW_SDC = $(abspath $(SHIFT_SDC))
+
+$(VIEWS_DIR)/htf_sector.%.sdc: $(LAYOUT_DIR)/11_eco.odb flow/mode_view.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	$(call run_layout_stage,mode_view_$*,flow/mode_view.tcl)
+
+$(VIEWS_DIR)/htf_sector.gds: $(LAYOUT_DIR)/htf_sector.final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 # floorplan and scan targets, held against the placed design
 CHECK_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -104,3 +175,5 @@ stage-report: $(LAYOUT_DIR)/$(STAGE_DB).odb
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
+
+include tools/checks.mk

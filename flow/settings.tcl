@@ -21,6 +21,9 @@ set scan_axi_chain 15
 # placement
 set place_density 0.66
 set clone_max_sinks 24
+# the scan link stitched after cloning is one more sink, and timing repair can
+# split a sink gate later, so each copy is left that much room
+set clone_margin 3
 
 # cells that the repairs must not pick
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}

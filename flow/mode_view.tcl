@@ -1,0 +1,16 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set views_dir $::env(VIEWS_DIR)
+set mode $::env(VIEW_MODE)
+read_libraries
+read_db [file join $layout_dir 11_eco.odb]
+
+# the hand-off constraints are those of sign-off, which holds scan_en in func
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+write_sdc [file join $views_dir htf_sector.$mode.sdc]
