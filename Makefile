@@ -1,4 +1,4 @@
-NUM_COLUMNS ?= 28
+# the size follows the rtl default unless given on the command line
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -177,3 +177,36 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 include tools/checks.mk
+include tools/sim.mk
+
+# continuous integration: the testbench and mutants in sign-off, the flow through
+# routing, equivalence, the early sign-off on the placed layout, the layout's own
+# checks and the sign-off checks that need no GDS deck, each failing the run
+CI_SIGNOFF := signoff run signoff/htf_sector.toml
+CI_FINAL_DB := $(LAYOUT_DIR)/11_eco.odb
+
+.PHONY: ci ci-function ci-layout ci-checks ci-equiv
+
+ci: ci-function ci-layout ci-checks ci-equiv
+	@echo "ci: all steps passed"
+
+ci-function:
+	$(CI_SIGNOFF) --only lock,design,bench,mutants -j 4 --out build/signoff_function
+
+ci-layout: $(LAYOUT_DIR)/htf_sector.final.gds views
+	$(CI_SIGNOFF) --early $(LAYOUT_DIR)/htf_sector.placed.def --out build/signoff_early
+	$(CI_SIGNOFF) --only constrained,sdc,exceptions,placement,macros,grid,routing,slack,electrical,clocks \
+	  -j $(THREADS) --out build/signoff_layout
+
+ci-checks: ci-layout
+	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) check-clock CLOCK_DB=$(CI_FINAL_DB) CLOCK_SPEF=$(VIEWS_DIR)/htf_sector_ss.spef check-clock-bad
+	$(MAKE) check-cells CELLS_DEF=$(LAYOUT_DIR)/htf_sector.final.def check-cells-bad
+	$(MAKE) check-clones CLONES_DB=$(CI_FINAL_DB) check-clones-bad
+	$(MAKE) check-scan SCAN_NETLIST=$(LAYOUT_DIR)/htf_sector.final.v check-scan-bad
+	$(MAKE) stage-report STAGE_DB=11_eco CLOCK_TREE_BUILT=1
+	$(MAKE) latency xprop sim-selftest
+
+ci-equiv: ci-layout
+	$(MAKE) equiv
+	$(MAKE) equiv EQUIV_SCAN=1 EQUIV_NETLIST=$(LAYOUT_DIR)/htf_sector.final.v EQUIV_DIR=build/synth/equiv_final

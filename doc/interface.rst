@@ -20,8 +20,8 @@ Parameters
 =================  =======  ==========================================
 Name               Value    Meaning
 =================  =======  ==========================================
-``NUM_COLUMNS``    28       q/pT columns, even, 14 to 32
-``NUM_BANKS``      14       accumulator banks, ``NUM_COLUMNS/2``
+``NUM_COLUMNS``    32       q/pT columns, even, 14 to 32
+``NUM_BANKS``      16       accumulator banks, ``NUM_COLUMNS/2``
 ``NUM_ROWS``       32       phi rows
 ``EVENT_CYCLES``   630      shortest event, in ``clk`` cycles
 ``MAX_STUBS``      64       stubs per link per event

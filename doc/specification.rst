@@ -31,13 +31,13 @@ Unit              Copies              Function
                                       drain timer, readout start
 ``htf_axi_slave`` 1                   AXI4-Lite protocol on ``axi_clk``
 ``htf_csr``       1                   configuration registers, counter clear strobes, read mux
-``htf_sat_counter`` 22 (at 28 columns) 16-bit saturating counter with clear
+``htf_sat_counter`` 22 (at 32 columns) 16-bit saturating counter with clear
 ``htf_rf128x64``  ``NUM_BANKS`` + 4   wrapper of the 128 x 64 register file macro
 ``htf_clock_gate`` per gated unit     wrapper of the integrated clock gate with test enable
 ``htf_reset_sync`` 3                  two-flop reset synchronizer
 ================  ==================  ==================================================
 
-The memories are the 14 accumulator banks (``u_bank_ram``) and the four stub
+The memories are the ``NUM_BANKS`` accumulator banks (``u_bank_ram``) and the four stub
 stores (``u_stub_ram``), all ``fakeregfile_128x64`` behind ``htf_rf128x64``.
 Both ports of the macro run on ``clk``. The banks are written by their queues
 and read by the readout, and the stub stores are written by the link units and
@@ -100,7 +100,7 @@ Quantity           Width   Range
 ``r * 3277``       24      0 to 13419315
 ``step``           12      -1639 to 1637
 ``bend * scale``   16      -32736 to 31713
-window centre      8       -50 to 75 at 28 columns
+window centre      8       -48 to 77 at 32 columns
 ``phi_e``          17      -58992 to 58991 at 32 columns
 ``row``            6       -13 to 44, written only within 0 to 31
 =================  ======  =========================================
@@ -326,3 +326,129 @@ pipeline fill of both passes           31
 
 The next event can clear the half being read no earlier than 630 cycles after
 the closing sync, so the readout ends with 166 cycles to spare.
+
+Size
+----
+
+``NUM_COLUMNS`` is the even value from 14 to 32 whose synthesized cell count
+(cells without buffers and ties) comes nearest 85,000. The counts of the
+first full synthesis, on the RTL as it was before the choice, were these.
+
+===========  ===========  ==========  ==========
+Columns      Logic cells  Flops       Area um2
+===========  ===========  ==========  ==========
+14           35,051       7,152       8,176
+20           47,961       9,271       10,853
+26           60,531       11,389      13,523
+28           65,090       12,095      14,396
+30           67,839       12,801      15,140
+32           72,940       13,508      16,087
+===========  ===========  ==========  ==========
+
+The largest value, 32, is nearest, so the block has 16 banks and 20 register
+files. Area includes the macros.
+
+Floorplan
+---------
+
+The core is sized from the standard-cell area after every flop is swapped for
+its scan twin, plus the macros, at 58% utilization and an aspect ratio of 1.6,
+wide east-west. The row count is then moved by a few rows so that the signal
+pins of both macro rows land on M4 tracks. The floorplan stage derives every
+figure below from the netlist, and writes them to ``floorplan.txt`` beside its
+database.
+
+======================  ================  ================
+Region                  Contents          Edge
+======================  ================  ================
+north macro row         stub stores 0 and 1, then banks 0, 2, 4 and so on   flush with the core's north edge
+south macro row         stub stores 2 and 3, then banks 1, 3, 5 and so on   flush with the core's south edge
+west band               link units and transforms             stub pins on the west edge
+centre band             column units 0 to ``NUM_COLUMNS - 1``, west to east, with the queues beside their banks
+east band               readout and output registers          fitter pins on the east edge
+north pins              AXI port, clocks and resets
+south pins              scan and test ports, one pair under each chain's strip
+======================  ================  ================
+
+Bank ``k`` stands over (even ``k``) or under (odd ``k``) its columns. The
+column pitch is the centre band's width over ``NUM_COLUMNS``. A row segment
+between two macros needs 14 um to receive taps, plus the 1.08 um halo on each
+side, so banks stand alone when four column pitches less the macro width
+(8.36 um) leave at least 16.16 um, and back to back in pairs otherwise. A gap
+too narrow for tapped rows is closed by a placement blockage. The macros face
+their pins toward the logic they serve, by this table.
+
+==========  ========================================  ===========
+Row         Macro                                     Orientation
+==========  ========================================  ===========
+north       first stub store, west bank of a pair     R0
+north       second stub store, single or east bank    MY
+south       first stub store, west bank of a pair     MX
+south       second stub store, single or east bank    R180
+==========  ========================================  ===========
+
+=======  ======================  ======================  ===========  ============  ============
+Columns  Die (um)                Core (um)               Utilization  Column pitch  Bank layout
+=======  ======================  ======================  ===========  ============  ============
+14       158.49 x 101.52         154.17 x 96.12          58.1%        8.23 um       single, 32.90 um pitch
+28       209.09 x 133.92         204.77 x 128.52         57.8%        5.90 um       paired, 47.23 um pitch
+32       222.05 x 142.56         217.73 x 137.16         57.5%        5.57 um       paired, 44.56 um pitch
+=======  ======================  ======================  ===========  ============  ============
+
+The figures at 14 and 28 columns come from floorplan runs on the netlists of
+the size sweep, and those at 32 from the floorplan stage of the chosen design.
+The outline at 32 columns is the one fixed at RTL freeze.
+
+Clock tree
+----------
+
+Both trees are built after detailed placement, with the clock wire estimate on
+M5 and large buffers. The register files' clock pins are taken off the clock
+net while the tree is built and are then hung on the leaves of the register
+tree, because the tree builder would otherwise give them a macro tree of their
+own that arrives far earlier than the flops. ``axi_clk`` is balanced to
+``clk``, so that the paths between them close at 709 ps.
+
+==========================  =================  ========
+Figure (SS)                 Target             Check
+==========================  =================  ========
+insertion delay, each sink  250 to 380 ps      clock tree check
+skew, each clock            60 ps at most      clock tree check
+==========================  =================  ========
+
+The router and the fitter hang off the same chip tree, so their registers on
+the links are clocked within the same range. The port budgets are counted from
+the mean clock arrival at this block's port registers, so a budget of 285 ps
+at the input leaves ``709 - 285 - 21 = 403`` ps from the pin to the register,
+whatever the depth of the tree.
+
+Scan
+----
+
+After the floorplan every ``DFFHQNx*`` is swapped for the ``SDFHx*`` of the
+same drive. The reset synchronizer flops, which have an asynchronous clear,
+stay off the chains. After global placement the transform and event control
+registers that drive more than 23 sinks are cloned, with each copy given at
+most 21 sinks, because the scan link adds one more input and timing repair
+may split a sink gate later. Then the flops are stitched by placement into 16
+chains: chains 0 to 14 hold the ``clk`` flops in strips from west to east, and
+chain 15 the ``axi_clk`` flops. The kit's scan flops have only an inverted
+output, so each chain inverts once per flop. In shift (``scan_en`` and
+``test_mode`` high) the clock gates are open through their test enable, the
+synchronized resets are held off, and the register-file enables are low.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. M5 and M6 straps feed them, M7 straps run under the
+M9 straps to join the mesh, and M8 (horizontal) and M9 (vertical) straps of
+1.6 um on a 21.6 um pitch form the mesh. The block's supply pins are its M9
+straps. Each register file is reached through M5 straps across its M4 supply
+strips in a macro grid. The cut pitches of the M6 to M7 and M8 to M9 vias
+(0.078 and 0.114 um) keep the via spacing rules.
+
+For static IR drop the chip feeds each rail from bumps on a 50 um pitch, VDD
+and VSS offset by 25 um, each bump one source point on the M9 strap below it.
+Each register file counts 3 mW, which overstates the stub stores' 2 mW. The
+limit is 3% of the supply on each rail. The feed points are generated from
+the final layout by a script, into the sign-off configuration.

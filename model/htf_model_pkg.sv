@@ -1,7 +1,7 @@
 package htf_model_pkg;
 
   // sizes of the block at its default parameters
-  localparam int NUM_COLUMNS = 28;
+  localparam int NUM_COLUMNS = 32;
   localparam int NUM_BANKS = NUM_COLUMNS / 2;
   localparam int NUM_ROWS = 32;
   localparam int NUM_LINKS = 4;

@@ -1,7 +1,7 @@
 module htf_column
   import htf_pkg::*;
 #(
-  parameter int NUM_COLUMNS = 28,
+  parameter int NUM_COLUMNS = 32,
   parameter int COLUMN = 0
 ) (
   input  logic                       clk,

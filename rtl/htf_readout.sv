@@ -1,7 +1,7 @@
 module htf_readout
   import htf_pkg::*;
 #(
-  parameter int NUM_BANKS = 14
+  parameter int NUM_BANKS = 16
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

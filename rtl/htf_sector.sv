@@ -1,5 +1,5 @@
 module htf_sector #(
-  parameter int NUM_COLUMNS = 28
+  parameter int NUM_COLUMNS = 32
 ) (
   // core clock and reset
   input  logic        clk,

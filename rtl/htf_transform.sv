@@ -1,7 +1,7 @@
 module htf_transform
   import htf_pkg::*;
 #(
-  parameter int NUM_COLUMNS = 28
+  parameter int NUM_COLUMNS = 32
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

@@ -822,7 +822,7 @@ module htf_tb;
     configure_layers(0, 3, 512, 7);
     present_by_link(words, links, 4);
 
-    // every cell a candidate, each stub one row over 15 columns
+    // every cell of columns 0 to 28 a candidate, each stub one row over 15 columns
     sync_event();
     words.delete();
     links.delete();
@@ -866,7 +866,8 @@ module htf_tb;
     axi_read(ADDR_CAND_OVERFLOW);
     idle(4);
     require(model.seen_overflow_events == 3, "three events over 48 candidates");
-    require(model.total_candidates == 42 + 65 + 896 + 48 + 49, "candidate counts of the five events");
+    require(model.total_candidates == 3 * NUM_BANKS + 5 * (NUM_BANKS - 1) + NUM_ROWS * ((NUM_COLUMNS < 29) ? NUM_COLUMNS : 29) + 48 + 49,
+            "candidate counts of the five events");
   endtask
 
   function automatic void last_bank_words(ref logic [63:0] words [$], ref int links [$]);
