@@ -428,9 +428,9 @@ Scan
 After the floorplan every ``DFFHQNx*`` is swapped for the ``SDFHx*`` of the
 same drive. The reset synchronizer flops, which have an asynchronous clear,
 stay off the chains. After global placement the transform and event control
-registers that drive more than 23 sinks are cloned, with each copy given at
+registers that drive more than 21 sinks are cloned, with each copy given at
 most 21 sinks, because the scan link adds one more input and timing repair
-may split a sink gate later. Then the flops are stitched by placement into 16
+may split a sink gate later. The limit after routing is 24. Then the flops are stitched by placement into 16
 chains: chains 0 to 14 hold the ``clk`` flops in strips from west to east, and
 chain 15 the ``axi_clk`` flops. The kit's scan flops have only an inverted
 output, so each chain inverts once per flop. In shift (``scan_en`` and

@@ -112,13 +112,13 @@ foreach inst $candidates {
   }
   lassign [trace_sinks [$out getNet]] sinks repeaters
   set before [llength $sinks]
-  if {$before <= $clone_max_sinks - 1} {
+  set group_limit [expr {$clone_max_sinks - $clone_margin}]
+  if {$before <= $group_limit} {
     continue
   }
   set slack [get_property [get_pins [$inst getName]/[[$out getMTerm] getName]] slack_max]
 
   # groups from west to east, as the columns that the sinks belong to stand in that order
-  set group_limit [expr {$clone_max_sinks - $clone_margin}]
   set copies [expr {($before + $group_limit - 1) / $group_limit}]
   set ordered [lsort -integer -command {apply {{a b} {
     expr {[lindex [sink_location $a] 0] - [lindex [sink_location $b] 0]}

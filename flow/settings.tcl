@@ -22,7 +22,8 @@ set scan_axi_chain 15
 set place_density 0.66
 set clone_max_sinks 24
 # the scan link stitched after cloning is one more sink, and timing repair can
-# split a sink gate later, so each copy is left that much room
+# split a sink gate later, so registers are cloned, and copies filled, only up
+# to the limit less this margin
 set clone_margin 3
 
 # cells that the repairs must not pick
