@@ -50,12 +50,13 @@ EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_DIR ?= $(SYNTH_DIR)/equiv
 EQUIV_THREADS ?= $(SYNTH_THREADS)
 EQUIV_WALL_S ?= 3600
+EQUIV_MODE ?= replace
 
 # a netlist with scan chains is compared in functional mode, without its scan outputs
 EQUIV_SCAN ?= 0
 ifeq ($(EQUIV_SCAN),1)
 EQUIV_REF_ARGS := --remove-port scan_out
-EQUIV_CONSTANTS := constants: {scan_en: 0}
+EQUIV_CONSTANTS := constants: {scan_en: 0, test_mode: 0}
 EQUIV_COPY := sed -e '/^module/,/);/{/^ *scan_out,$$/d}' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/'
 else
 EQUIV_COPY := cat
@@ -80,7 +81,7 @@ equiv: $(EQUIV_NETLIST)
 	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
 	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))]"; \
-	  echo "mode: replace"; \
+	  echo "mode: $(EQUIV_MODE)"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk, axi_clk]"; \
