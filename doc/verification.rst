@@ -163,8 +163,8 @@ Unit tests
 
 The transform latency test (``htf_latency_tb``) opens an event and then
 presents one stub (layer 0, bend 0, r 4095, phi -1 with the reset constants)
-that writes rows 15 and 16 of column 14 and rows 16 and 17 of column 15, four
-writes to bank 7. It watches the write enable of every bank wrapper and counts
+that writes rows 15 and 16 of column ``NUM_COLUMNS/2`` and rows 16 and 17 of
+the next column, four writes to bank ``NUM_BANKS/2`` (bank 8 at 32 columns). It watches the write enable of every bank wrapper and counts
 the edges from the one that samples the stub to the one at which bank 7 stores
 its last write, both included. It checks the number of writes to each bank and
 the four addresses, prints ``FIGURE transform_latency_cycles``, and fails above

@@ -5,8 +5,8 @@ module htf_latency_tb;
   import htf_model_pkg::*;
 
   // the stub under test (layer 0, bend 0, r 4095, phi -1 with the reset constants)
-  // writes rows 15 and 16 of column 14 and rows 16 and 17 of column 15, all in bank 7
-  localparam int BANK = 7;
+  // writes rows 15 and 16 of the centre column and rows 16 and 17 of the next, both in the centre bank
+  localparam int BANK = NUM_BANKS / 2;
 
   logic        clk;
   logic        axi_clk;
