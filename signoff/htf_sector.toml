@@ -17,6 +17,14 @@ sdc = ["constraints/htf_sector.func.sdc"]
 name = "shift"
 sdc = ["constraints/htf_sector.shift.sdc"]
 
+# the scan ports in func carry the budgets of the links beside them, because a
+# chain's ends are ordinary flops timed at the core period there
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.320]
+
 # port budgets in shift, where the specification sets only the clocks
 [[timing.port]]
 name = "stub*"
