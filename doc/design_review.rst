@@ -32,9 +32,10 @@ Findings
        into a flag register, the walk rereads each flagged word, and the
        walk stops after 48. The bound is stated in the interface (464
        cycles).
-     - Bench runs with 3 candidates in every bank, 5 in banks 1 to 13,
-       several hundred candidates and 48 in the last bank, with the bound
-       asserted on every event of every run.
+     - Run ``readout`` (3 candidates in every bank, 5 in banks 1 to the
+       last, over 900 candidates, 48 in the last bank), with the bound
+       asserted on every event of every run. The longest readout measured
+       is 445 cycles.
    * - R2
      - Clones made after scan stitching have their scan input tied or
        shared, and no chain reads them, while a shift simulation of the
@@ -61,7 +62,7 @@ Findings
      - medium
      - Two configuration copies selected by event parity. The readout uses
        the copy of its own event.
-     - Bench run with a threshold write between two syncs, checked against
+     - Run ``config``: threshold writes between two syncs, checked against
        the model, which applies each event's own values.
    * - R5
      - After a 64-stub event, a sync and a stub arrive in one cycle. The stub
@@ -70,7 +71,7 @@ Findings
      - A stub presented with an accepted sync belongs to the new event: new
        parity, index 0 and the new constants, with the constants bypassed
        from the configuration registers in the accept cycle.
-     - Bench run with a sync and a stub in one cycle after a 64-stub event,
+     - Run ``config``: a sync and a stub in one cycle after a 64-stub event,
        with and without a configuration change between the events.
    * - R6
      - A clear held for one ``axi_clk`` cycle is seen at two ``clk`` edges,
@@ -78,8 +79,8 @@ Findings
      - medium
      - The counter acts on the rising edge of the clear strobe only (see S2
        for why a toggle is not used).
-     - Bench run with a drop one and two ``clk`` cycles after the clear acts,
-       and a clear in each ``clk`` phase.
+     - Run ``counters``: counts on every edge around the clear, and clears
+       in both ``clk`` phases.
    * - R7
      - After both resets and no configuration write, the first sync copies
        unknown values and ``trk_valid`` is unknown in a four-state
@@ -87,7 +88,8 @@ Findings
      - medium
      - The configuration registers reset to stated values, and a threshold
        write outside 4 to 6 answers SLVERR and changes nothing.
-     - Four-state simulation after reset, and bench writes of 3 and 7.
+     - The four-state test ``htf_xprop_tb``, and writes of 3 and 7 in run
+       ``config``.
    * - R8
      - A 15 um gap beside each 8.36 um bank needs a 23.4 um pitch, which
        leaves 36 um for the west band and the east end.
@@ -104,8 +106,8 @@ Findings
      - The broadcast registers are the output of the window stage, the wire
        is budgeted in the column edge stage with clones at their sinks, and
        no wire-only stage is added.
-     - Placed timing of the ``c1_`` stage, the stage report, and the latency
-       test of the worst stub.
+     - Placed and routed timing of the ``c1_`` stage, the stage report, and
+       the latency test ``htf_latency_tb`` (10 cycles).
    * - R10
      - The unit estimate picks 26 columns (17 memories), while the floorplan
        named 14 banks and the outline was sized for 18 macros.
@@ -138,8 +140,8 @@ Findings
      - medium
      - The clear is a strobe that resets to 0 and acts on its rising edge in
        ``clk``, so an AXI reset clears nothing.
-     - Bench run with an AXI reset alone after an odd number of clears of a
-       counter that holds drops.
+     - Run ``axi_reset``: an AXI reset alone after one and after three
+       clears of a counter that holds counts.
    * - S3
      - The pointer bits of layers that a cell never received were left
        undefined. A cell whose first writer was stub X (row 4 only) and its
@@ -148,5 +150,5 @@ Findings
      - medium
      - The first write of a cell stores zero in every field except its own
        layer's, pointer bits included.
-     - Bench run with the overwrite case, in which the upper cell must be
-       dropped as a duplicate.
+     - Run ``events``: the overwrite case at rows 4 and 5, 0 and 1, and 30
+       and 31, in which the upper cell must be dropped as a duplicate.
