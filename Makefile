@@ -199,6 +199,12 @@ ci-layout: $(LAYOUT_DIR)/htf_sector.final.gds views
 	  -j $(THREADS) --out build/signoff_layout
 
 ci-checks: ci-layout
+	$(MAKE) own-checks
+
+# the project's own checks on the routed layout, each with its refused bad case
+.PHONY: own-checks power-sources signoff
+
+own-checks:
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) check-clock CLOCK_DB=$(CI_FINAL_DB) CLOCK_SPEF=$(VIEWS_DIR)/htf_sector_ss.spef check-clock-bad
 	$(MAKE) check-cells CELLS_DEF=$(LAYOUT_DIR)/htf_sector.final.def check-cells-bad
@@ -218,3 +224,17 @@ ci-equiv: ci-layout
 	    grep -q '^equiv_routed ' signoff/pending || exit $$status; \
 	    echo "ci: routed netlist equivalence not proved (exit $$status), listed in signoff/pending"; \
 	  fi
+
+# feed points of the IR-drop analysis, generated from the final layout
+power-sources: $(LAYOUT_DIR)/htf_sector.final.def scripts/power_sources.tcl
+	DEF_FILE=$< SOURCES_FILE=signoff/htf_sector.sources.toml PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit -no_init -no_splash scripts/power_sources.tcl > build/power_sources.log 2>&1 \
+	  || { tail -20 build/power_sources.log; exit 1; }
+
+# a clean rebuild to GDS, the whole sign-off and the own checks; outside CI
+signoff:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(CHECKS_DIR)
+	$(MAKE) layout views
+	$(MAKE) power-sources
+	$(CI_SIGNOFF) -j $(THREADS) --out build/signoff/htf_sector; status=$$?; \
+	  $(MAKE) own-checks || status=1; exit $$status

@@ -115,23 +115,31 @@ config        reset values, ``THRESHOLD`` writes of 3, 7 and six      R4, R5, R7
               between syncs with the handshake one edge before, at
               and after a sync, a 65th stub before and a stub with
               a sync after a 64-stub event, with new constants
-counters      clears while a counter counts on every edge (stub       R6, counting points    0.1
-              overflow before the first sync, drops in banks 6 and
+counters      clears while a counter counts on every edge (stub       R6, counting points,   0.1
+              overflow before the first sync, drops in banks 6 and    drop counts past 256
               7 from all links, a sync in every cycle), clears
               started in both ``clk`` phases and back to back, a
-              clear and a read at one edge, ``CAND_OVERFLOW`` read
-              during a readout
+              clear and a read at one edge, every ``DROP_COUNT``
+              cleared and then read every 8 cycles over two events
+              of 64 cycles of drops in every bank, so that each is
+              read between 128 and 255 and ends above 256,
+              ``CAND_OVERFLOW`` read during a readout
 saturation    a sync and a stub on every link in every cycle for      saturation at 65535,   0.9
               73,600 cycles, then clears while counting               clear
 events        stubs before the first sync, early syncs with stubs,    event rules, cell      0.1
               syncs 629 and 630 cycles after, 65 and 70 stubs on a    word rule, duplicate
-              link, layers 6 and 7, the overwrite case (rows 4 and    rule, windows, drops
-              5, rows 0 and 1, rows 30 and 31), two stubs of one
-              layer on one cell in one cycle, a late sync, windows
+              link, layers 6 and 7, the overwrite case (rows 4 and    rule, windows, drops,
+              5, rows 0 and 1, rows 30 and 31), two stubs of one      rows leaving the
+              layer on one cell in one cycle, a late sync, windows    array in a column
               beyond both edges and rows below 0 and above 31, a
               2000-cycle event, full queues with drops from all
               links, drops across an event boundary, three events
-              with random constants
+              with random constants, two events in which every
+              column gets a four-layer candidate in row 31 and
+              then in row 0 from all four links, each stub's other
+              column edge lying beyond that row (negative step for
+              row 31 in columns 0 to 15 and for row 0 in columns
+              16 to 31, positive otherwise)
 core_reset    a reset in the middle of a 337-word readout, then 8     core reset, counter    0.2
               resets of the core alone for 2 to 16 cycles at          access in reset
               random points, counter and configuration accesses
@@ -150,13 +158,15 @@ random        30 rounds of random stubs, syncs, constants and AXI     all       
               accesses with partial strobes and backpressure
 ============  ======================================================  =====================  ========
 
-All ten runs take about 2.3 s together in the two-state simulator and about
-6 s in the four-state simulator. The directed runs also check that their
+All ten runs take about 2.5 s together in the two-state simulator and about
+5 s in the four-state simulator. The directed runs also check that their
 stimulus still reaches its cases (empty and clipped windows, rows out of range,
 duplicates, events over 48 candidates, a read and a write at one edge,
-saturated counters, resets during a readout and during a response), and fail
-if it does not. Every run has passed with seeds 1 to 220 in the two-state
-simulator and with seeds 1 to 9 in the four-state simulator.
+saturated counters, drop counts read between 128 and 255 and above 256 in
+every bank, four-layer cells in rows 0 and 31 of every column from stubs that
+leave the array inside the column, resets during a readout and during a
+response), and fail if it does not. Every run has passed with seeds 1 to 220
+in the two-state simulator and with seeds 1 to 9 in the four-state simulator.
 
 Unit tests
 ----------
@@ -165,7 +175,7 @@ The transform latency test (``htf_latency_tb``) opens an event and then
 presents one stub (layer 0, bend 0, r 4095, phi -1 with the reset constants)
 that writes rows 15 and 16 of column ``NUM_COLUMNS/2`` and rows 16 and 17 of
 the next column, four writes to bank ``NUM_BANKS/2`` (bank 8 at 32 columns). It watches the write enable of every bank wrapper and counts
-the edges from the one that samples the stub to the one at which bank 7 stores
+the edges from the one that samples the stub to the one at which the bank stores
 its last write, both included. It checks the number of writes to each bank and
 the four addresses, prints ``FIGURE transform_latency_cycles``, and fails above
 15 cycles or the limit given by ``+max_latency``. It measures 10 cycles. This
@@ -223,7 +233,8 @@ Not yet checked
 
 * The event number is not taken past 65535, so its wrap is not seen.
 * ``DROP_COUNT`` and ``CAND_OVERFLOW`` are not driven to saturation. The
-  saturating counter is exercised through ``STUB_OVERFLOW`` and ``SYNC_ERRORS``.
+  saturating counter is exercised through ``STUB_OVERFLOW`` and ``SYNC_ERRORS``,
+  and every ``DROP_COUNT`` is taken past 256.
 * Test mode, scan shift and ``scan_out`` are outside the testbench.
 * The sync in the phase of an AXI reset named above is not tested.
 * The testbench has not yet been run on the synthesized or the routed netlist.

@@ -1058,6 +1058,32 @@ module htf_tb;
     wait (!write_busy && !read_busy);
   endtask
 
+  // layer 0 stubs over 15 columns, with centres 7, 16 and 24 in turn to cover every bank
+  function automatic logic [63:0] spread_stub(int turn);
+    int centres [3] = '{7, 24, 16};
+    return make_stub(0, centres[turn % 3] - NUM_COLUMNS / 2, 4095, random_range(-600, 600), random_z(), random_reserved());
+  endfunction
+
+  bit crossed_128 [NUM_BANKS];
+
+  // 64 cycles of drops in every bank in one event, with every drop counter read after each 8
+  task automatic drops_past();
+    int count;
+    sync_event();
+    for (int burst = 0; burst < 8; burst++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        for (int link = 0; link < NUM_LINKS; link++) put_stub(link, spread_stub(link + slot + 8 * burst));
+        tick();
+      end
+      idle(12);
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        count = model.counter[COUNTER_DROP + bank];
+        if (count >= 128 && count < 256) crossed_128[bank] = 1'b1;
+        axi_read(ADDR_DROP_COUNT + 4 * bank);
+      end
+    end
+  endtask
+
   task automatic test_counters();
     start_run();
     measure_write_latency();
@@ -1107,6 +1133,16 @@ module htf_tb;
     idle(10);
     for (int link = 0; link < NUM_LINKS; link++) axi_read(ADDR_STUB_OVERFLOW + 4 * link);
     for (int bank = 0; bank < NUM_BANKS; bank++) axi_read(ADDR_DROP_COUNT + 4 * bank);
+
+    // every drop counter read on its way past 128 and past 256
+    configure_layers(0, 0, 512, 7);
+    for (int bank = 0; bank < NUM_BANKS; bank++) axi_write(ADDR_DROP_COUNT + 4 * bank, 0);
+    drops_past();
+    drops_past();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      require(crossed_128[bank] && model.counter[COUNTER_DROP + bank] > 256 && model.counter[COUNTER_DROP + bank] < COUNT_MAX,
+              $sformatf("drop count of bank %0d read between 128 and 255, then above 256", bank));
+    end
 
     // candidate overflow read and cleared while the readout runs
     configure_layers(0, 5, 512, 1);
@@ -1184,6 +1220,7 @@ module htf_tb;
   // event rules, cell words and windows
 
   task automatic test_events();
+    int drops;
     start_run();
 
     // stubs before the first sync
@@ -1304,6 +1341,26 @@ module htf_tb;
         idle(random_range(1, 12));
       end
     end
+
+    // rows that leave the array inside a column, on every link, at both edges and with both step signs
+    axi_write(ADDR_THRESHOLD, 4);
+    configure_layers(0, 3, 512, 0);
+    for (int half = 0; half < 2; half++) begin
+      sync_event();
+      drops = model.total_drops;
+      for (int top = 1; top >= 0; top--) begin
+        for (int column = 16 * half; column < 16 * half + 16; column++) begin
+          for (int link = 0; link < NUM_LINKS; link++) put_stub(link, crossing_stub(link, column, top));
+          idle(4);
+        end
+      end
+      idle(10);
+      require(model.total_drops == drops, "edge-crossing stubs without drops");
+      for (int column = 16 * half; column < 16 * half + 16; column++) begin
+        require(count_layers(model.open_event.cells[column][0]) == 4 && count_layers(model.open_event.cells[column][31]) == 4,
+                $sformatf("four-layer cells in rows 0 and 31 of column %0d", column));
+      end
+    end
     close_and_drain();
     read_all_registers();
     require(model.seen_empty_windows > 0, "empty window");
@@ -1314,6 +1371,33 @@ module htf_tb;
     require(model.seen_duplicates >= 3, "duplicates in rows 1, 5 and 31");
     require(model.total_drops > 0 && model.total_overflow_stubs > 0, "drops and overflows");
   endtask
+
+  // one write to row 31 (top) or row 0 of the column, where the other edge of the column lies beyond that row.
+  // the step is negative for row 31 below column 16 and for row 0 from column 16 up, because phi must fit in 16 bits.
+  function automatic logic [63:0] crossing_stub(int layer, int column, bit top);
+    bit negative;
+    bit lower_inside;
+    int r;
+    int step;
+    int margin;
+    int edge_phi;
+    int phi;
+    int a;
+    int b;
+    negative = top ? (column < NUM_COLUMNS / 2) : (column >= NUM_COLUMNS / 2);
+    r = negative ? random_range(100, 1500) : random_range(2600, 4000);
+    step = phi_step(r);
+    margin = random_range(0, (negative ? -step : step) - 1);
+    lower_inside = (top != negative);
+    edge_phi = top ? 32767 - margin : -32768 + margin;
+    phi = edge_phi - (column - NUM_COLUMNS / 2 + (lower_inside ? 0 : 1)) * step;
+    a = row_of(phi + (column - NUM_COLUMNS / 2) * step);
+    b = row_of(phi + (column + 1 - NUM_COLUMNS / 2) * step);
+    if (phi < -32768 || phi > 32767 || (a < b) == negative || (top ? (a + b != 63) : (a + b != -1))) begin
+      fail($sformatf("no crossing stub for column %0d row %0d: phi %0d step %0d rows %0d and %0d", column, top ? 31 : 0, phi, step, a, b));
+    end
+    return make_stub(layer, column - NUM_COLUMNS / 2, r, phi, random_z(), random_reserved());
+  endfunction
 
   function automatic logic [63:0] edge_stub();
     int phi;
