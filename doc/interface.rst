@@ -17,19 +17,19 @@ edge of ``clk``.
 Parameters
 ----------
 
-=================  =======  ==========================================
-Name               Value    Meaning
-=================  =======  ==========================================
-``NUM_COLUMNS``    32       q/pT columns, even, 14 to 32
-``NUM_BANKS``      16       accumulator banks, ``NUM_COLUMNS/2``
-``NUM_ROWS``       32       phi rows
-``EVENT_CYCLES``   630      shortest event, in ``clk`` cycles
-``MAX_STUBS``      64       stubs per link per event
-``MAX_CANDIDATES`` 48       candidates sent per event
-``QUEUE_DEPTH``    8        entries of each bank queue
-``DRAIN_CYCLES``   32       drain delay D between an event's close and its readout
-``READOUT_BOUND``  464      cycles from an event's close to its trailer, at most
-=================  =======  ==========================================
+==================  =======  ==========================================
+Name                Value    Meaning
+==================  =======  ==========================================
+``NUM_COLUMNS``     32       q/pT columns, even, 14 to 32
+``NUM_BANKS``       16       accumulator banks, ``NUM_COLUMNS/2``
+``NUM_ROWS``        32       phi rows
+``EVENT_CYCLES``    630      shortest event, in ``clk`` cycles
+``MAX_STUBS``       64       stubs per link per event
+``MAX_CANDIDATES``  48       candidates sent per event
+``QUEUE_DEPTH``     8        entries of each bank queue
+``DRAIN_CYCLES``    32       drain delay D between an event's close and its readout
+``READOUT_BOUND``   464      cycles from an event's close to its trailer, at most
+==================  =======  ==========================================
 
 Ports
 -----
@@ -71,7 +71,10 @@ Port                   Dir    Width   Clock        Function
 ``scan_out``           out    16                   scan chain outputs
 =====================  =====  ======  ===========  ==========================================
 
-Every output is driven by a register. ``trk_data`` is zero in every cycle in
+Every output is driven by a register, except ``s_axi_awready``, ``s_axi_wready``
+and ``s_axi_arready``, which are registers gated by the synchronized AXI
+reset so that they are low in reset and ready in the first cycle after it.
+``trk_data`` is zero in every cycle in
 which ``trk_valid`` is low, ``s_axi_rdata`` and ``s_axi_rresp`` are zero while
 ``s_axi_rvalid`` is low, and ``s_axi_bresp`` is zero while ``s_axi_bvalid`` is
 low. In functional mode ``scan_en`` and ``test_mode`` are held at 0 and
@@ -395,7 +398,11 @@ A reset of the AXI side alone abandons the transfer in progress without a
 response, returns ``THRESHOLD``, ``BEND_SCALE`` and ``BEND_TOL`` to their
 reset values, and leaves the core running. An event accepted while the AXI
 side is in reset takes the reset values. The counters are not affected, and
-no counter is cleared by an AXI reset.
+no counter is cleared by an AXI reset. Because the AXI side resets
+synchronously, ``s_axi_bvalid`` and ``s_axi_rvalid`` fall, and the
+configuration registers take their reset values, at the first ``axi_clk``
+edge after ``axi_rst_n`` falls. An event accepted before that edge keeps the
+old values.
 
 Both resets together return the whole block to its state after power-up and
 reset. There is no order between them.
