@@ -403,11 +403,20 @@ Clock tree
 ----------
 
 Both trees are built after detailed placement, with the clock wire estimate on
-M5 and large buffers. The register files' clock pins are taken off the clock
-net while the tree is built and are then hung on the leaves of the register
-tree, because the tree builder would otherwise give them a macro tree of their
-own that arrives far earlier than the flops. ``axi_clk`` is balanced to
-``clk``, so that the paths between them close at 709 ps.
+M5 and large buffers. Before the tree is built, the register files' clock pins
+are moved onto one large buffer at their pins, which the tree builder then
+balances like a cluster of flops. The tree builder would otherwise give them
+a macro tree of their own that arrives far earlier than the flops; buffers
+hung on the finished tree left 39 to 63 ps of spread, and plain sinks of 25 fF
+each added about 40 ps of insertion. ``axi_clk`` is delayed at its root to
+match ``clk``, so that the paths between them close at 709 ps. After routing
+it arrives about 23 ps later than ``clk`` on average, because the estimate
+overstates the long ``clk`` trunks. Every port has a buffer, kept out of
+repair, and M5 keep-out strips along the register files' pin edges stop the
+router from dropping vias onto their pins. Hold repair aims for 3 ps at every
+endpoint and 5 ps more at the register-file inputs, whose single typical view
+asks 50 ps of hold. Latencies are taken midway between early and late arrival,
+over flops and register-file clock pins.
 
 ==========================  =================  ========
 Figure (SS)                 Target             Check
