@@ -312,19 +312,19 @@ a write and a read proceed independently of each other.
 Register map
 ------------
 
-===============  ===================  ======  =============  ==================================
-Offset           Name                 Access  Reset          Content
-===============  ===================  ======  =============  ==================================
-0x000            ``ID``               R       0x48544601     block identifier
-0x004            ``PARAMS``           R       see content    7:0 ``NUM_COLUMNS``, 15:8 ``NUM_BANKS``, 31:16 zero
-0x010            ``THRESHOLD``        RW      4              2:0 layers needed for a candidate
-0x020 + 4L       ``BEND_SCALE``\ L    RW      see below      9:0 bend scale of layer L (L from 0 to 5)
-0x040 + 4L       ``BEND_TOL``\ L      RW      see below      2:0 window half-width of layer L, in columns
-0x100 + 4k       ``DROP_COUNT``\ k    RC      0              15:0 requests dropped by bank k (k below ``NUM_BANKS``)
-0x180 + 4i       ``STUB_OVERFLOW``\ i RC      0              15:0 stubs dropped on link i (i from 0 to 3)
-0x190            ``CAND_OVERFLOW``    RC      0              15:0 candidates found but not sent
-0x194            ``SYNC_ERRORS``      RC      0              15:0 syncs ignored
-===============  ===================  ======  =============  ==================================
+===============  =====================  ======  =============  ==================================
+Offset           Name                   Access  Reset          Content
+===============  =====================  ======  =============  ==================================
+0x000            ``ID``                 R       0x48544601     block identifier
+0x004            ``PARAMS``             R       see content    7:0 ``NUM_COLUMNS``, 15:8 ``NUM_BANKS``, 31:16 zero
+0x010            ``THRESHOLD``          RW      4              2:0 layers needed for a candidate
+0x020 + 4L       ``BEND_SCALE``\ L      RW      see below      9:0 bend scale of layer L (L from 0 to 5)
+0x040 + 4L       ``BEND_TOL``\ L        RW      see below      2:0 window half-width of layer L, in columns
+0x100 + 4k       ``DROP_COUNT``\ k      RC      0              15:0 requests dropped by bank k (k below ``NUM_BANKS``)
+0x180 + 4i       ``STUB_OVERFLOW``\ i   RC      0              15:0 stubs dropped on link i (i from 0 to 3)
+0x190            ``CAND_OVERFLOW``      RC      0              15:0 candidates found but not sent
+0x194            ``SYNC_ERRORS``        RC      0              15:0 syncs ignored
+===============  =====================  ======  =============  ==================================
 
 Unused bits read as zero and are ignored on write.
 

@@ -7,14 +7,14 @@ placement rows at SS with ideal clocks). Overflow is what global routing left
 over the adjusted capacity, and DRC the router's count after detailed routing.
 Area is the standard-cell area.
 
-=========================  ======  ==========  =========  ========  ==========  =========  ===  ==========
-Run                        Commit  Columns     Stage      Setup ps  TNS ps      Hold ps    DRC  Area um2
-=========================  ======  ==========  =========  ========  ==========  =========  ===  ==========
-size sweep                 e6c4191 14 to 32    synthesis  see record
-first placement            30e7a13 28          placement  +17.9     0           -11.3 (SS) n/a  not kept
-first route                80f5280 32          GDS        +4.9      0           +3.8       0    19,079
-clone limit                09e69d9 32          GDS        +7.5      0           +4.4       0    19,073
-=========================  ======  ==========  =========  ========  ==========  =========  ===  ==========
+===============  =======  ========  =========  ==========  ======  ==========  ===  ========
+Run              Commit   Columns   Stage      Setup ps    TNS ps  Hold ps     DRC  Area um2
+===============  =======  ========  =========  ==========  ======  ==========  ===  ========
+size sweep       e6c4191  14 to 32  synthesis  see record
+first placement  30e7a13  28        placement  +17.9       0       -11.3 (SS)  n/a  not kept
+first route      80f5280  32        GDS        +4.9        0       +3.8        0    19,079
+clone limit      09e69d9  32        GDS        +7.5        0       +4.4        0    19,073
+===============  =======  ========  =========  ==========  ======  ==========  ===  ========
 
 Overflow at global route: 19 tracks on 18 gcell edges in the first route and
 22 tracks on 19 edges in the clone limit run, all on edges with free tracks
