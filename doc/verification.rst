@@ -103,11 +103,15 @@ Run           Stimulus                                                Finding or
 ============  ======================================================  =====================  ========
 workload      16 events of 630 cycles with 64 stubs on every link,    event rate, activity   0.2
               counter reads, prints ``FIGURE readout_cycles``         for power
-readout       five events: 3 candidates in rows 0 to 2 of every       R1, 48-candidate       0.1
-              even column (42), 5 in rows 27 to 31 of the odd         limit, windows
-              column of banks 1 to 13 (65), every cell (896), 48      clipped at both edges
-              six-layer candidates in bank 13, and 49 with one in
-              column 0, then a clear of ``CAND_OVERFLOW``
+readout       five events: 3 candidates in rows 0 to 2 of every       R1, 48-candidate       1.2
+              even column (48), 5 in rows 27 to 31 of the odd         limit, windows
+              column of banks 1 to 15 (75), every cell of columns     clipped at both
+              0 to 28 (928), 48 six-layer candidates in bank 15,      edges, saturation of
+              and 49 with one in column 0, then a clear of            ``CAND_OVERFLOW``
+              ``CAND_OVERFLOW``, then 77 more events of 928
+              candidates (880 not sent), with ``CAND_OVERFLOW``
+              read after each trailer, at 65,120 and then twice at
+              65535, a clear and one more such event
 config        reset values, ``THRESHOLD`` writes of 3, 7 and six      R4, R5, R7, register   0.2
               other values, a read and a write of ``THRESHOLD`` at    map, strobes
               one edge, every partial strobe, a read and a write of
@@ -124,8 +128,15 @@ counters      clears while a counter counts on every edge (stub       R6, counti
               of 64 cycles of drops in every bank, so that each is
               read between 128 and 255 and ends above 256,
               ``CAND_OVERFLOW`` read during a readout
-saturation    a sync and a stub on every link in every cycle for      saturation at 65535,   0.9
-              73,600 cycles, then clears while counting               clear
+saturation    a sync and a stub on every link in every cycle until    saturation at 65535    2.0
+              every ``DROP_COUNT``, ``STUB_OVERFLOW`` and             and hold, clear
+              ``SYNC_ERRORS`` has held 65535 for a whole event
+              (about 132,000 cycles), the 64 stubs of each event
+              on windows of 15 columns so that every bank drops
+              314 or 442 requests an event, then clears of banks
+              0 and 15 during drops and of link 2 and
+              ``SYNC_ERRORS`` while they count, and a clear of
+              every ``DROP_COUNT`` followed by one event of drops
 events        stubs before the first sync, early syncs with stubs,    event rules, cell      0.1
               syncs 629 and 630 cycles after, 65 and 70 stubs on a    word rule, duplicate
               link, layers 6 and 7, the overwrite case (rows 4 and    rule, windows, drops,
@@ -158,15 +169,24 @@ random        30 rounds of random stubs, syncs, constants and AXI     all       
               accesses with partial strobes and backpressure
 ============  ======================================================  =====================  ========
 
-All ten runs take about 2.5 s together in the two-state simulator and about
-5 s in the four-state simulator. The directed runs also check that their
-stimulus still reaches its cases (empty and clipped windows, rows out of range,
-duplicates, events over 48 candidates, a read and a write at one edge,
-saturated counters, drop counts read between 128 and 255 and above 256 in
-every bank, four-layer cells in rows 0 and 31 of every column from stubs that
-leave the array inside the column, resets during a readout and during a
-response), and fail if it does not. Every run has passed with seeds 1 to 220
-in the two-state simulator and with seeds 1 to 9 in the four-state simulator.
+All ten runs take about 5.5 s together in the two-state simulator and about
+10 s in the four-state simulator, most of it in the saturation and readout
+runs. The directed runs also check that their stimulus still reaches its cases
+(empty and clipped windows, rows out of range, duplicates, events over 48
+candidates, a read and a write at one edge, every counter at 65535, counting
+again after a clear, a read of ``CAND_OVERFLOW`` within one event of 65535,
+drop counts read between 128 and 255 and above 256 in every bank, four-layer
+cells in rows 0 and 31 of every column from stubs that leave the array inside
+the column, resets during a readout and during a response), and fail if it does
+not. The readout and saturation runs in their present form have passed with
+seeds 1 to 40 in the two-state simulator and seeds 1 to 5 in the four-state
+simulator. The other runs have passed with seeds 1 to 220 and 1 to 9.
+
+A counter that stops at 65535 when it counts one at a time can still wrap when
+a larger count carries it past 65535. ``DROP_COUNT`` (up to 15 at one edge) and
+``CAND_OVERFLOW`` (880 at once in the readout run, from 65,120) cross 65535 in
+one step, so the saturation and readout runs fail on such a counter, which the
+stub overflow and sync error counters cannot show.
 
 Unit tests
 ----------
@@ -232,9 +252,6 @@ Not yet checked
 ---------------
 
 * The event number is not taken past 65535, so its wrap is not seen.
-* ``DROP_COUNT`` and ``CAND_OVERFLOW`` are not driven to saturation. The
-  saturating counter is exercised through ``STUB_OVERFLOW`` and ``SYNC_ERRORS``,
-  and every ``DROP_COUNT`` is taken past 256.
 * Test mode, scan shift and ``scan_out`` are outside the testbench.
 * The sync in the phase of an AXI reset named above is not tested.
 * The testbench has not yet been run on the synthesized or the routed netlist.

@@ -822,20 +822,10 @@ module htf_tb;
     configure_layers(0, 3, 512, 7);
     present_by_link(words, links, 4);
 
-    // every cell of columns 0 to 28 a candidate, each stub one row over 15 columns
+    // every cell of columns 0 to 28 a candidate
     sync_event();
-    words.delete();
-    links.delete();
-    for (int row = 0; row < NUM_ROWS; row++) begin
-      for (int half = 0; half < 2; half++) begin
-        for (int layer = 0; layer < 4; layer++) begin
-          words.push_back(row_stub(layer, half ? 21 : 7, row));
-          links.push_back(layer);
-        end
-      end
-    end
     configure_layers(0, 5, 512, 1);
-    present_by_link(words, links, 8);
+    present_every_cell();
 
     // 48 six-layer candidates in the last bank
     sync_event();
@@ -868,6 +858,54 @@ module htf_tb;
     require(model.seen_overflow_events == 3, "three events over 48 candidates");
     require(model.total_candidates == 3 * NUM_BANKS + 5 * (NUM_BANKS - 1) + NUM_ROWS * ((NUM_COLUMNS < 29) ? NUM_COLUMNS : 29) + 48 + 49,
             "candidate counts of the five events");
+    saturate_candidate_overflow();
+  endtask
+
+  // each stub writes one row over 15 columns, and a stub a link every 8 cycles leaves no drop
+  task automatic present_every_cell();
+    logic [63:0] words [$];
+    int links [$];
+    for (int row = 0; row < NUM_ROWS; row++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int layer = 0; layer < 4; layer++) begin
+          words.push_back(row_stub(layer, half ? 21 : 7, row));
+          links.push_back(layer);
+        end
+      end
+    end
+    present_by_link(words, links, 8);
+  endtask
+
+  // events of 928 candidates take CAND_OVERFLOW up by 880 each, from below 65535 to past it in one step
+  task automatic saturate_candidate_overflow();
+    int unsent;
+    int count;
+    bit near_top;
+    int saturated_reads;
+    unsent = NUM_ROWS * ((NUM_COLUMNS < 29) ? NUM_COLUMNS : 29) - MAX_CANDIDATES;
+    near_top = 1'b0;
+    saturated_reads = 0;
+    configure_layers(0, 3, 512, 7);
+    sync_event();
+    present_every_cell();
+    while (saturated_reads < 2) begin
+      sync_event();
+      present_every_cell();
+      // the trailer of the event before is out, so the count has a single value
+      require(!model.cand_window, "candidate overflow settled before the read");
+      count = model.counter[COUNTER_CAND];
+      if (count > COUNT_MAX - unsent && count < COUNT_MAX) near_top = 1'b1;
+      if (count == COUNT_MAX) saturated_reads++;
+      axi_read(ADDR_CAND_OVERFLOW);
+    end
+    require(near_top && saturated_reads == 2, "candidate overflow read within one event of 65535, then twice at 65535");
+
+    axi_write(ADDR_CAND_OVERFLOW, 0);
+    axi_read(ADDR_CAND_OVERFLOW);
+    sync_event();
+    wait_readouts();
+    axi_read(ADDR_CAND_OVERFLOW);
+    require(model.counter[COUNTER_CAND] == unsent, "candidate overflow counted again after its clear");
   endtask
 
   function automatic void last_bank_words(ref logic [63:0] words [$], ref int links [$]);
@@ -1179,33 +1217,58 @@ module htf_tb;
     require(model.seen_overflow_events == 1, "candidate overflow during the reads");
   endtask
 
+  // links 0 and 2 cover columns 0 to 14 and 1 to 15, links 1 and 3 columns 17 to 31 and 16 to 30.
+  // r 0 gives a step of -1639, and the offset -1228 puts the window's outer edges just beyond the
+  // lower edges of rows 9 and 21, so that 13 of the 15 columns take two writes.
+  function automatic logic [63:0] drop_stub(int link);
+    int centres [NUM_LINKS] = '{7, 24, 8, 23};
+    int offset;
+    offset = centres[link] - NUM_COLUMNS / 2;
+    return make_stub(link, offset, 0, offset * 1639 - 1228, random_z(), random_reserved());
+  endfunction
+
+  task automatic flood_cycle();
+    for (int link = 0; link < NUM_LINKS; link++) put_stub(link, drop_stub(link));
+    next_sync = 1'b1;
+    tick();
+  endtask
+
+  function automatic bit counters_saturated();
+    for (int index = 0; index < NUM_COUNTERS; index++) begin
+      if (index != COUNTER_CAND && model.counter[index] != COUNT_MAX) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   task automatic test_saturation();
+    longint saturated;
     longint start;
     start_run();
+    configure_layers(0, 3, 512, 7);
 
-    // a sync and a stub on every link in every cycle give 629 sync errors and 566 overflows a link each event
+    // each event gives 629 sync errors, 566 overflows a link and at least 314 drops in every bank
     for (int link = 0; link < NUM_LINKS; link++) put_stub(link, random_stub());
     tick();
-    start = cycle;
-    while (cycle - start < 73600) begin
-      for (int link = 0; link < NUM_LINKS; link++) put_stub(link, random_stub());
-      next_sync = 1'b1;
-      tick();
+    saturated = -1;
+    while (saturated < 0 || cycle - saturated < EVENT_CYCLES) begin
+      flood_cycle();
+      if (saturated < 0 && counters_saturated()) saturated = cycle;
     end
-    require(model.counter[COUNTER_SYNC] == COUNT_MAX && model.counter[COUNTER_OVERFLOW + 3] == COUNT_MAX, "both counters saturated");
-    for (int link = 0; link < NUM_LINKS; link++) axi_read(ADDR_STUB_OVERFLOW + 4 * link);
-    axi_read(ADDR_SYNC_ERRORS);
+    note($sformatf("drop, overflow and sync error counters all at 65535 from cycle %0d", saturated));
+    read_all_registers();
 
-    // clear while both keep counting
+    // clears while the counters count, drops in the first 64 cycles of an event and overflows after
+    while (!sync_would_accept()) flood_cycle();
+    start = next_edge();
     fork
+      repeat (120) flood_cycle();
       begin
-        repeat (40) begin
-          for (int link = 0; link < NUM_LINKS; link++) put_stub(link, random_stub());
-          next_sync = 1'b1;
-          tick();
-        end
-      end
-      begin
+        axi_write(ADDR_DROP_COUNT, 0);
+        axi_write(ADDR_DROP_COUNT + 4 * (NUM_BANKS - 1), 0);
+        axi_read(ADDR_DROP_COUNT);
+        axi_read(ADDR_DROP_COUNT + 4 * (NUM_BANKS - 1));
+        axi_read(ADDR_DROP_COUNT + 4);
+        while (cycle < start + MAX_STUBS + 4) @(negedge clk);
         axi_write(ADDR_STUB_OVERFLOW + 8, 0);
         axi_read(ADDR_STUB_OVERFLOW + 8);
         axi_read(ADDR_STUB_OVERFLOW);
@@ -1213,8 +1276,22 @@ module htf_tb;
         axi_read(ADDR_SYNC_ERRORS);
       end
     join
+    require(model.counter[COUNTER_DROP] > 0 && model.counter[COUNTER_DROP + NUM_BANKS - 1] > 0
+            && model.counter[COUNTER_DROP + 1] == COUNT_MAX, "drops counted after a clear at 65535");
+    require(model.counter[COUNTER_OVERFLOW + 2] > 0 && model.counter[COUNTER_SYNC] > 0, "overflows and sync errors counted after a clear");
+
+    // every drop counter cleared, then read after one more event
+    for (int bank = 0; bank < NUM_BANKS; bank++) axi_write(ADDR_DROP_COUNT + 4 * bank, 0);
+    while (!sync_would_accept()) flood_cycle();
+    repeat (MAX_STUBS) flood_cycle();
+    idle(12);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      require(model.counter[COUNTER_DROP + bank] > 0 && model.counter[COUNTER_DROP + bank] < COUNT_MAX,
+              $sformatf("drops in bank %0d counted again after its clear", bank));
+      axi_read(ADDR_DROP_COUNT + 4 * bank);
+    end
     close_and_drain();
-    axi_read(ADDR_SYNC_ERRORS);
+    read_all_registers();
   endtask
 
   // event rules, cell words and windows
@@ -1816,7 +1893,8 @@ module htf_tb;
 
     case (test_name)
       "workload": max_cycles = 20000;
-      "saturation": max_cycles = 90000;
+      "readout": max_cycles = 70000;
+      "saturation": max_cycles = 150000;
       default: max_cycles = 60000;
     endcase
 
