@@ -179,6 +179,14 @@ clean-layout:
 include tools/checks.mk
 include tools/sim.mk
 
+# the register file's Liberty view without its power tables, for sign-off, which
+# adds the specification's estimate to each instance
+MACRO_POWER_LIB := build/macro/fakeregfile_128x64.lib
+
+$(MACRO_POWER_LIB): scripts/macro_power_view.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/macro_power_view.py $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $@
+
 # continuous integration: the testbench and mutants in sign-off, the flow through
 # routing, equivalence, the early sign-off on the placed layout, the layout's own
 # checks and the sign-off checks that need no GDS deck, each failing the run
@@ -190,10 +198,10 @@ CI_FINAL_DB := $(LAYOUT_DIR)/11_eco.odb
 ci: ci-function ci-layout ci-checks ci-equiv
 	@echo "ci: all steps passed"
 
-ci-function:
+ci-function: $(MACRO_POWER_LIB)
 	$(CI_SIGNOFF) --only lock,design,bench,mutants -j 4 --out build/signoff_function
 
-ci-layout: $(LAYOUT_DIR)/htf_sector.final.gds views
+ci-layout: $(LAYOUT_DIR)/htf_sector.final.gds views $(MACRO_POWER_LIB)
 	$(CI_SIGNOFF) --early $(LAYOUT_DIR)/htf_sector.placed.def --out build/signoff_early
 	$(CI_SIGNOFF) --only constrained,sdc,exceptions,placement,macros,grid,routing,slack,electrical,clocks \
 	  -j $(THREADS) --out build/signoff_layout
@@ -226,7 +234,7 @@ ci-equiv: ci-layout
 	  fi
 
 # feed points of the IR-drop analysis, generated from the final layout
-power-sources: $(LAYOUT_DIR)/htf_sector.final.def scripts/power_sources.tcl
+power-sources: $(LAYOUT_DIR)/htf_sector.final.def scripts/power_sources.tcl flow/settings.tcl
 	DEF_FILE=$< SOURCES_FILE=signoff/htf_sector.sources.toml PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -exit -no_init -no_splash scripts/power_sources.tcl > build/power_sources.log 2>&1 \
 	  || { tail -20 build/power_sources.log; exit 1; }
@@ -235,6 +243,6 @@ power-sources: $(LAYOUT_DIR)/htf_sector.final.def scripts/power_sources.tcl
 signoff:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(CHECKS_DIR)
 	$(MAKE) layout views
-	$(MAKE) power-sources
+	$(MAKE) power-sources $(MACRO_POWER_LIB)
 	$(CI_SIGNOFF) -j $(THREADS) --out build/signoff/htf_sector; status=$$?; \
 	  $(MAKE) own-checks || status=1; exit $$status

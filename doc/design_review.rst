@@ -152,3 +152,18 @@ Findings
        layer's, pointer bits included.
      - Run ``events``: the overwrite case at rows 4 and 5, 0 and 1, and 30
        and 31, in which the upper cell must be dropped as a duplicate.
+   * - S4
+     - The first whole sign-off read 14.1% static drop on VDD and 25.8% on
+       VSS. Each register file counted 10.7 mW (the kit view's 7.6 mW of
+       clock-pin energy plus the 3 mW estimate), and the 1.6 um M8 and M9
+       straps on a 21.6 um pitch could not spread a bump's current. VSS had
+       8 bumps over the block against 15 for VDD, none within 50 um of the
+       west edge.
+     - high
+     - Sign-off reads the register file's view without its power tables, so
+       each macro counts the 3 mW estimate. The mesh uses 1.8 um M8 lines on
+       a 5.6 um pitch and bundles of five M9 lines under the bump columns,
+       with M5 and M7 straps at half their former pitch. The block sits a
+       quarter bump pitch from the bump array, so each rail has 12 or more
+       bumps and a column within 37.5 um of every edge.
+     - Static IR drop of the whole sign-off run on the routed design.

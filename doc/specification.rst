@@ -17,25 +17,25 @@ from them.
 Units
 -----
 
-================  ==================  ==================================================
-Unit              Copies              Function
-================  ==================  ==================================================
-``htf_link_in``   4                   port registers, stub index, stub store write, overflow count
-``htf_transform`` 4                   constant select, phi step and bend products, column window
-``htf_column``    ``NUM_COLUMNS``     phi at the column's two edges for each link, row bins, requests
-``htf_bank_queue`` ``NUM_BANKS``      ordered accept or drop of up to 16 requests a cycle, queue,
-                                      touched bits, bank write
-``htf_readout``   1                   bank scanners, threshold and duplicate test, candidate walk,
-                                      stub fetch, fitter words, 48-candidate limit
-``htf_event_ctl`` 1                   sync check, event number and parity, configuration copies,
-                                      drain timer, readout start
-``htf_axi_slave`` 1                   AXI4-Lite protocol on ``axi_clk``
-``htf_csr``       1                   configuration registers, counter clear strobes, read mux
-``htf_sat_counter`` 22 (at 32 columns) 16-bit saturating counter with clear
-``htf_rf128x64``  ``NUM_BANKS`` + 4   wrapper of the 128 x 64 register file macro
-``htf_clock_gate`` per gated unit     wrapper of the integrated clock gate with test enable
-``htf_reset_sync`` 3                  two-flop reset synchronizer
-================  ==================  ==================================================
+===================  ==================  ===============================================================
+Unit                 Copies              Function
+===================  ==================  ===============================================================
+``htf_link_in``      4                   port registers, stub index, stub store write, overflow count
+``htf_transform``    4                   constant select, phi step and bend products, column window
+``htf_column``       ``NUM_COLUMNS``     phi at the column's two edges for each link, row bins, requests
+``htf_bank_queue``   ``NUM_BANKS``       ordered accept or drop of up to 16 requests a cycle, queue,
+                                         touched bits, bank write
+``htf_readout``      1                   bank scanners, threshold and duplicate test, candidate walk,
+                                         stub fetch, fitter words, 48-candidate limit
+``htf_event_ctl``    1                   sync check, event number and parity, configuration copies,
+                                         drain timer, readout start
+``htf_axi_slave``    1                   AXI4-Lite protocol on ``axi_clk``
+``htf_csr``          1                   configuration registers, counter clear strobes, read mux
+``htf_sat_counter``  22 (at 32 columns)  16-bit saturating counter with clear
+``htf_rf128x64``     ``NUM_BANKS`` + 4   wrapper of the 128 x 64 register file macro
+``htf_clock_gate``   per gated unit      wrapper of the integrated clock gate with test enable
+``htf_reset_sync``   3                   two-flop reset synchronizer
+===================  ==================  ===============================================================
 
 The memories are the ``NUM_BANKS`` accumulator banks (``u_bank_ram``) and the four stub
 stores (``u_stub_ram``), all ``fakeregfile_128x64`` behind ``htf_rf128x64``.
@@ -44,12 +44,12 @@ and read by the readout, and the stub stores are written by the link units and
 read by the readout. A write and a read in one cycle always address different
 halves.
 
-=============  ==============================  ================================
-Memory         Address                         Word
-=============  ==============================  ================================
+=============  ===============================  ==================================
+Memory         Address                          Word
+=============  ===============================  ==================================
 bank ``k``     6 parity, 5 column bit, 4:0 row  cell word (interface document)
-stub store i   6 parity, 5:0 stub index        stub word, bits 63:51 written as 0
-=============  ==============================  ================================
+stub store i   6 parity, 5:0 stub index         stub word, bits 63:51 written as 0
+=============  ===============================  ==================================
 
 Pipeline
 --------
@@ -213,25 +213,25 @@ Signal                 Dir  Meaning
 
 ``htf_readout``
 
-=====================  ===  ==============================================================
-Signal                 Dir  Meaning
-=====================  ===  ==============================================================
-``rd_start``           in   from ``htf_event_ctl``, with ``rd_parity``, ``rd_event``,
-                            ``rd_threshold``
-``touched``            in   ``NUM_BANKS`` x 128
-``drop_seen``          in   ``NUM_BANKS`` x 2
-``overflow_seen``      in   4 x 2
-``bank_rd_en``         out  ``NUM_BANKS``, bank reads
-``bank_rd_addr``       out  ``NUM_BANKS`` x 7
-``bank_rd_data``       in   ``NUM_BANKS`` x 64, one cycle after the read
-``store_rd_en``        out  4, stub store reads
-``store_rd_addr``      out  4 x 7
-``store_rd_data``      in   4 x 64
-``cand_clear``         in   clear strobe, from ``htf_csr``
-``trk_data``           out  the port, registered
-``trk_valid``          out  the port, registered
-``cand_overflow_count`` out 16 bits
-=====================  ===  ==============================================================
+=======================  ===  ==============================================================
+Signal                   Dir  Meaning
+=======================  ===  ==============================================================
+``rd_start``             in   from ``htf_event_ctl``, with ``rd_parity``, ``rd_event``,
+                              ``rd_threshold``
+``touched``              in   ``NUM_BANKS`` x 128
+``drop_seen``            in   ``NUM_BANKS`` x 2
+``overflow_seen``        in   4 x 2
+``bank_rd_en``           out  ``NUM_BANKS``, bank reads
+``bank_rd_addr``         out  ``NUM_BANKS`` x 7
+``bank_rd_data``         in   ``NUM_BANKS`` x 64, one cycle after the read
+``store_rd_en``          out  4, stub store reads
+``store_rd_addr``        out  4 x 7
+``store_rd_data``        in   4 x 64
+``cand_clear``           in   clear strobe, from ``htf_csr``
+``trk_data``             out  the port, registered
+``trk_valid``            out  the port, registered
+``cand_overflow_count``  out  16 bits
+=======================  ===  ==============================================================
 
 ``htf_axi_slave`` and ``htf_csr`` are on ``axi_clk``. The slave turns the AXI
 handshakes into one register write strobe and one register read strobe with
@@ -358,17 +358,18 @@ pins of both macro rows land on M4 tracks. The floorplan stage derives every
 figure below from the netlist, and writes them to ``floorplan.txt`` beside its
 database.
 
-======================  ================  ================
-Region                  Contents          Edge
-======================  ================  ================
-north macro row         stub stores 0 and 1, then banks 0, 2, 4 and so on   flush with the core's north edge
-south macro row         stub stores 2 and 3, then banks 1, 3, 5 and so on   flush with the core's south edge
-west band               link units and transforms             stub pins on the west edge
-centre band             column units 0 to ``NUM_COLUMNS - 1``, west to east, with the queues beside their banks
-east band               readout and output registers          fitter pins on the east edge
-north pins              AXI port, clocks and resets
-south pins              scan and test ports, one pair under each chain's strip
-======================  ================  ================
+===============  ======================================================  ================================
+Region           Contents                                                Edge
+===============  ======================================================  ================================
+north macro row  stub stores 0 and 1, then banks 0, 2, 4 and so on       flush with the core's north edge
+south macro row  stub stores 2 and 3, then banks 1, 3, 5 and so on       flush with the core's south edge
+west band        link units and transforms                               stub pins on the west edge
+centre band      column units 0 to ``NUM_COLUMNS - 1``, west to east,
+                 with the queues beside their banks
+east band        readout and output registers                            fitter pins on the east edge
+north pins       AXI port, clocks and resets
+south pins       scan and test ports, one pair under each chain's strip
+===============  ======================================================  ================================
 
 Bank ``k`` stands over (even ``k``) or under (odd ``k``) its columns. The
 column pitch is the centre band's width over ``NUM_COLUMNS``. A row segment
@@ -449,15 +450,35 @@ synchronized resets are held off, and the register-file enables are low.
 Power grid
 ----------
 
-M1 and M2 carry the rails. M5 and M6 straps feed them, M7 straps run under the
-M9 straps to join the mesh, and M8 (horizontal) and M9 (vertical) straps of
-1.6 um on a 21.6 um pitch form the mesh. The block's supply pins are its M9
-straps. Each register file is reached through M5 straps across its M4 supply
-strips in a macro grid. The cut pitches of the M6 to M7 and M8 to M9 vias
-(0.078 and 0.114 um) keep the via spacing rules.
+M1 and M2 carry the rails. M5 and M6 straps feed them, M7 straps join M6 to
+the mesh, and M8 (horizontal) lines and M9 (vertical) line bundles form the
+mesh. The block's supply pins are its M9 lines. Each register file is reached
+through M5 straps across its M4 supply strips in a macro grid. The cut pitches
+of the M6 to M7 and M8 to M9 vias (0.078 and 0.114 um) keep the via spacing
+rules.
 
-For static IR drop the chip feeds each rail from bumps on a 50 um pitch, VDD
-and VSS offset by 25 um, each bump one source point on the M9 strap below it.
-Each register file counts 3 mW, which overstates the stub stores' 2 mW. The
-limit is 3% of the supply on each rail. The feed points are generated from
-the final layout by a script, into the sign-off configuration.
+======  ==========  ==========  ==========  ==================================
+Layer   Width (um)  Gap (um)    Pitch (um)  Use
+======  ==========  ==========  ==========  ==================================
+M5      0.12        0.072       2.7         core straps, a pair each pitch
+M5      0.12        0.072       1.08        macro grid over each register file
+M6      0.288       0.096       5.4         core straps
+M7      0.544       1.6         10.8        straps from M6 to M8
+M8      1.8         1.0         5.6         mesh, VDD and VSS alternating
+M9      1.8         2.1         3.9         five lines under each bump column
+======  ==========  ==========  ==========  ==================================
+
+The kit limits M8 and M9 lines to 2 um, so the mesh is built from many lines.
+The chip feeds each rail from bumps on a 50 um pitch, with VSS offset from VDD
+by 25 um in both directions. The block must be placed on the bump array with
+a VDD bump 12.5 um (a quarter pitch) inside its lower-left corner in each
+direction. Each edge then lies at most 37.5 um from a bump column and row of
+either rail. VDD has 15 bumps over the block and VSS 12. The M9 bundles lie
+under the bump columns, and for static IR drop each bump is one source point
+on the centre line of the bundle below it. Each register file counts 3 mW,
+which overstates the stub stores' 2 mW. The kit's Liberty view of the register
+file carries clock-pin energies of its own (7.6 mW a macro at the workload),
+so sign-off reads a copy without them, made at build time, and adds the 3 mW
+to each instance. The limit is 3% of the supply on each rail. The feed points
+are generated from the final layout by a script, into the sign-off
+configuration.

@@ -12,10 +12,8 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
-# bumps on a 50 um pitch, the VSS grid 25 um off the VDD grid in both directions
-set bump_pitch 50.0
-set bump_origin(VDD) 25.0
-set bump_origin(VSS) 50.0
+# bump pitch and origins of the power grid's design
+source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set points {}
 foreach net_name {VDD VSS} {

@@ -48,9 +48,12 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# the kit's view with its power tables removed (make build/macro/fakeregfile_128x64.lib),
+# so that each register file counts the specification's estimate in [power]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
+lib = "build/macro/fakeregfile_128x64.lib"
 
 [[inserted]]
 hold = { scan_en = 0 }
