@@ -199,7 +199,7 @@ ci: ci-function ci-layout ci-checks ci-equiv
 	@echo "ci: all steps passed"
 
 ci-function: $(MACRO_POWER_LIB)
-	$(CI_SIGNOFF) --only lock,design,bench,mutants -j 4 --out build/signoff_function
+	$(CI_SIGNOFF) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff_function
 
 ci-layout: $(LAYOUT_DIR)/htf_sector.final.gds views $(MACRO_POWER_LIB)
 	$(CI_SIGNOFF) --early $(LAYOUT_DIR)/htf_sector.placed.def --out build/signoff_early
