@@ -1,0 +1,328 @@
+Integration of the HTF sector processor
+=======================================
+
+``htf_sector`` is delivered as one flat hard macro in ASAP7. It takes stubs
+from the stub router on its west edge and sends track candidates to the
+Kalman fitter on its east edge, and is controlled through an AXI4-Lite port on
+its north edge. The core runs on ``clk`` at 709 ps (1.41 GHz) and the control
+port on ``axi_clk`` at twice that period. The block contains its clock trees,
+power grid and scan chains, and the chip connects to it at its edge pins and
+at its M9 supply lines. Behaviour at the ports is given in *Interface of the
+HTF sector processor* and the structure in *Specification of the HTF sector
+processor*.
+
+The figures below are read from the last layout and the views built from it.
+They change when the layout is rebuilt.
+
+Outline
+-------
+
+The block is a rectangle with its origin at the lower-left corner of the die.
+The die area in the final DEF is (0, 0) to (222048, 142560) at 1000 database
+units per um. The core is inset by 3.24 um on the south and by 2.16 um on the
+other three edges, and holds the standard-cell rows and the 20 register
+files (``fakeregfile_128x64``), which stand in one row along each of the north
+and south core edges.
+
+===========================  =============================  ================
+Figure                       Value                          Area
+===========================  =============================  ================
+die (width x height)         222.048 x 142.56 um            31,655 um2
+core (width x height)        217.728 x 137.16 um            29,864 um2
+core, lower-left corner      (2.16, 3.24) um
+core, upper-right corner     (219.888, 140.40) um
+utilization at floorplan     57.5%
+===========================  =============================  ================
+
+The core aspect ratio is 1.59, wide east-west. The derivation of the outline
+from the cell area is given in Specification, Floorplan.
+
+Layers
+------
+
+The block uses all metal layers up to M9. Its signals and clock nets are
+routed on M1 to M7 (clock nets on M4 to M7), the standard-cell rails are on M1
+and M2, and M5 to M8 carry the power straps and mesh. The supply pins are the
+M9 lines. The abstract obstructs M1 to M9 over the whole outline, so chip
+signals must be routed around the block and nothing of the chip but its supply
+connection may land on it. Outside the outline all layers are free for the
+chip.
+
+Signal pins
+-----------
+
+Each signal pin is a 0.024 um by 0.084 um shape at the die edge, on M4 on the
+west and east edges and on M5 on the north and south edges. Each port has a
+buffer of its own inside the block. The block has 470 signal pins.
+
+=============================================  =====  =====  ======  ==========================
+Ports                                          Edge   Layer  Pins    Span along the edge (um)
+=============================================  =====  =====  ======  ==========================
+``stub0_*`` to ``stub3_*``, ``stub_sync``      west   M4     261     y 0.77 to 141.70
+``trk_data``, ``trk_valid``                    east   M4     65      y 45.98 to 114.62
+``s_axi_*``, ``axi_clk``, ``axi_rst_n``        north  M5     108     x 7.30 to 105.31
+``clk``, ``rst_n``                             north  M5     2       x 106.66 to 112.82
+``scan_in``, ``scan_out``, ``scan_en``,        south  M5     34      x 8.93 to 213.12
+``test_mode``
+=============================================  =====  =====  ======  ==========================
+
+The clock, reset and test control pins lie at these positions, measured from
+the die origin to the west side of the pin shape.
+
+===============  =====  ==========
+Pin              Edge   x (um)
+===============  =====  ==========
+``axi_clk``      north  36.000
+``axi_rst_n``    north  55.584
+``rst_n``        north  106.656
+``clk``          north  112.800
+``test_mode``    south  105.312
+``scan_en``      south  123.744
+===============  =====  ==========
+
+Supply pins
+-----------
+
+``VDD`` and ``VSS`` are connected at the block's M9 lines, which run
+north-south from y = 3.231 um to y = 140.409 um. The lines are 1.8 um wide on
+a 3.9 um pitch and are grouped in bundles of five, each bundle centred under a
+column of the chip's bumps. A line that would pass the east core edge is left
+out, so the easternmost ``VDD`` bundle has four lines.
+
+======  =======  =====  ===================================================
+Net     Bundles  Lines  Bundle centres, x (um)
+======  =======  =====  ===================================================
+VDD     5        24     12.5, 62.5, 112.5, 162.5, 212.5
+VSS     4        20     37.5, 87.5, 137.5, 187.5
+======  =======  =====  ===================================================
+
+The chip feeds each rail from bumps on a 50 um pitch, with the ``VSS`` bumps
+offset from the ``VDD`` bumps by 25 um in both directions. The block must be
+placed with a ``VDD`` bump 12.5 um (a quarter pitch) inside its lower-left
+corner in each direction. The bump columns then fall on the bundle centres
+above, and the block has 15 ``VDD`` bumps, at x and y of 12.5 + 50 n um, and
+12 ``VSS`` bumps, at x and y of 37.5 + 50 n um. Each edge of the block then
+lies within 37.5 um of a bump column and a bump row of either rail. Sign-off
+takes each of these bumps as one source point on the centre line of the bundle
+below it, so a placement off this alignment is not covered by the static IR
+drop analysis. The grid from the rails up to M9 is described in Specification,
+Power grid.
+
+Power
+-----
+
+The specification estimates 3 mW for each register file, which overstates the
+2 mW of a stub store. The block has 20 register files (16 accumulator banks
+and 4 stub stores), so 60 mW of the budget is taken by the macros at that
+estimate. The kit's Liberty view of the register file also has clock-pin
+energies (7.6 mW a macro at the workload), which sign-off leaves out in
+favour of the 3 mW estimate.
+
+The power of the whole block is reported by each whole sign-off run, at the
+workload of the testbench (see Verification plan, Stimulus). The run recorded
+in *First whole sign-off* reported 240.2 mW, with each register file counted
+at 3 mW, on the layout of commit 6c4b110. That layout had an earlier power
+grid, and no later whole run is recorded.
+
+The limit on static IR drop is 3% of the supply on each rail. The run above
+measured 14.1% on ``VDD`` and 25.8% on ``VSS``, and the block is not signed
+off until this is met.
+
+Clocks
+------
+
+===========  ==========  ======================================================
+Clock        Period      Source
+===========  ==========  ======================================================
+``clk``      709 ps      core clock, 1.41 GHz
+``axi_clk``  1418 ps     ``clk`` divided by two at the source, rising edges
+                         coinciding with rising edges of ``clk``
+===========  ==========  ======================================================
+
+The two clocks are related. Every path between them is timed at one ``clk``
+period and has no synchronizer, so the chip must derive ``axi_clk`` from
+``clk`` and keep their rising edges aligned at the block's clock pins. Both
+clocks carry 21 ps of setup and 10 ps of hold uncertainty, and the timing is
+derated by 5% early and late on cells and wires (10% on the register files,
+which have a typical view only).
+
+Each clock has a separate tree inside the block. The insertion delay of every
+sink must lie between 250 and 380 ps at SS, and the skew of each clock must be
+60 ps or less. The routed layout reports these figures, taken midway between
+early and late arrival over the flops and register-file clock pins.
+
+===========  ======  ======  ==========  ==========  ==========  ===========
+Clock        Corner  Sinks   Least (ps)  Mean (ps)   Most (ps)   Spread (ps)
+===========  ======  ======  ==========  ==========  ==========  ===========
+``clk``      SS      13713   300.2       315.1       325.5       25.3
+``clk``      FF      13713   170.4       179.9       190.2       19.8
+``axi_clk``  SS      147     318.9       319.6       321.0       2.1
+``axi_clk``  FF      147     175.4       176.3       177.9       2.5
+===========  ======  ======  ==========  ==========  ==========  ===========
+
+The port budgets below are counted from the mean clock arrival at the block's
+registers, not from the clock pin. The router and the fitter hang off the
+chip's tree, and their registers on the links must be clocked within the same
+range as the block's port registers. The chip's tree must therefore reach the
+``clk`` and ``axi_clk`` pins earlier than those neighbours by the block's
+insertion delay. The Liberty views carry that delay as the clock tree path of
+each clock.
+
+Resets
+------
+
+``rst_n`` resets the core on ``clk`` and ``axi_rst_n`` resets the AXI slave
+and the configuration registers on ``axi_clk``. Both are asynchronous and
+active low, and each passes through a two-flop synchronizer on its own clock
+(a third brings ``rst_n`` onto ``axi_clk``). There is no required order
+between them.
+
+=============  ===========  ============================
+Reset          Clock        Shortest low pulse
+=============  ===========  ============================
+``rst_n``      ``clk``      2 cycles (1418 ps)
+``axi_rst_n``  ``axi_clk``  2 cycles (2836 ps)
+=============  ===========  ============================
+
+The wire from each reset pin to its synchronizers is bounded to 709 ps, so that
+all synchronizers of one reset enters reset in the same cycle. No removal
+check is made at the pins, because the synchronizers retime the release. The
+behaviour of the block in and after reset is given in Interface, Resets.
+
+Port timing
+-----------
+
+A budget is the part of the period taken by the chip outside the pin. An input
+budget is the latest arrival at the pin after the mean clock arrival at the
+block's registers, and an output budget is the time the chip needs from the
+pin to its capturing register. Minimum delays are 0 ps at all ports in the
+table below. The reset pins have no budget, only the 709 ps bound given under
+Resets.
+
+==================================  ===========  =========  ==========  ===========
+Ports                               Clock        Input      Output      Inside
+==================================  ===========  =========  ==========  ===========
+``stub*``, ``stub_sync``            ``clk``      285 ps                 403 ps
+``trk_data``, ``trk_valid``         ``clk``                 320 ps      368 ps
+``s_axi_*``                         ``axi_clk``  640 ps     640 ps      757 ps
+``scan_in[0]`` to ``[14]``,         ``clk``      285 ps                 403 ps
+``scan_en``
+``scan_out[0]`` to ``[14]``         ``clk``                 320 ps      368 ps
+``scan_in[15]``                     ``axi_clk``  285 ps                 1112 ps
+``scan_out[15]``                    ``axi_clk``             320 ps      1077 ps
+==================================  ===========  =========  ==========  ===========
+
+The last column is what the budget leaves inside the block, the period less
+the budget and the 21 ps of setup uncertainty (for example
+709 - 285 - 21 = 403 ps at the stub inputs). The scan ports carry the budgets
+of the links beside them in the functional mode, because the ends of a chain
+are ordinary flops timed at the core period there.
+
+Each input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and each
+output to drive 4 fF. A driver weaker than this or a larger load takes time
+from the block's side of the budget.
+
+Modes
+-----
+
+The block is timed in two modes, each with a separate constraint file.
+
+=========  ===========  =============  ==========================  ================================
+Mode       ``scan_en``  ``test_mode``  Clocks                      Port budgets
+=========  ===========  =============  ==========================  ================================
+func       0            0              709 and 1418 ps             as in Port timing
+shift      1            1              both 10 ns, one source      scan ports 3 ns in and out, the
+                                                                   others as in func
+=========  ===========  =============  ==========================  ================================
+
+In func, ``scan_en`` and ``test_mode`` must be held at 0, and ``scan_out`` is
+undefined. In shift, ``test_mode`` opens every clock gate through its test
+enable and holds the synchronized resets inactive, and the register-file
+enables are held low. The shift budgets leave 30% of the shift period outside
+the block at the scan ports. Capture with ``test_mode`` high is timed in
+neither mode.
+
+Scan chains
+-----------
+
+All flops but those of the reset synchronizers are scan flops (``SDFHx*``),
+stitched by placement into 16 chains. Chains 0 to 14 hold the ``clk`` flops in
+strips from west to east, and chain 15 holds the ``axi_clk`` flops. The kit's
+scan flops have only an inverted output, so the data inverts once at each
+flop of a chain, and a chain of odd length returns the complement of what was
+shifted in.
+
+=====  ===========  =====  ========================  =========================
+Chain  Clock        Flops  ``scan_in`` x (um)        ``scan_out`` x (um)
+=====  ===========  =====  ========================  =========================
+0      ``clk``      912    8.928                     9.888
+1      ``clk``      913    23.424                    24.384
+2      ``clk``      913    37.968                    38.928
+3      ``clk``      912    52.464                    53.424
+4      ``clk``      913    67.008                    67.968
+5      ``clk``      913    81.504                    82.464
+6      ``clk``      913    96.000                    96.960
+7      ``clk``      912    110.544                   111.504
+8      ``clk``      913    125.040                   126.000
+9      ``clk``      913    139.584                   140.544
+10     ``clk``      913    154.080                   155.040
+11     ``clk``      912    168.576                   169.536
+12     ``clk``      913    183.120                   184.080
+13     ``clk``      913    197.616                   198.576
+14     ``clk``      913    212.160                   213.120
+15     ``axi_clk``  143    60.096                    61.056
+=====  ===========  =====  ========================  =========================
+
+The pins of each chain are a pair on the south edge, placed under the chain's
+strip (chain 15 under the AXI pins). The order of the flops in each chain is
+written by the scan stitch stage of the layout.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into ``build/views``,
+rebuilding the layout first where it is out of date. Each timing corner and
+each mode is written in a separate session. The last build holds all nine
+files.
+
+========================  ========================================================
+File                      Content
+========================  ========================================================
+``htf_sector.lef``        abstract: outline, signal pins, M9 supply pins and the
+                          obstruction of M1 to M9 over the outline
+``htf_sector.gds``        layout, a copy of the merged GDS of ``make layout``
+``htf_sector.v``          netlist after the ECO stage, with scan flops, chains
+                          and clones
+``htf_sector_ss.lib``     timing model at SS (0.63 V, 100 C)
+``htf_sector_ff.lib``     timing model at FF (0.77 V, 0 C)
+``htf_sector_ss.spef``    extracted parasitics at SS
+``htf_sector_ff.spef``    extracted parasitics at FF
+``htf_sector.func.sdc``   constraints of the func mode
+``htf_sector.shift.sdc``  constraints of the shift mode
+========================  ========================================================
+
+The kit has no layout for ``fakeregfile_128x64``, so the 20 register files are
+empty cells in the GDS, placed under the macro name. The chip's GDS merge must
+supply their layout.
+
+The timing models are written with propagated clocks from the func
+constraints, with the driving cells of the inputs removed, because the
+driver of the clock ports would otherwise be counted into every arc of the
+model.
+
+The mode constraints are those that sign-off reads, with ``scan_en`` held at 0
+in func. Their port delays are given against the clock pin of one register
+inside the block, the one nearest the mean arrival, so they apply to timing
+with the netlist and parasitics of the block and not to the timing models.
+
+Status
+------
+
+The block is not signed off. Setup and hold are met at both corners in the
+layout flow's timing after the ECO stage (worst setup slack +8.4 ps at SS,
+worst hold slack +4.8 ps at FF), and the router left no violation. The static
+IR drop missed its limit on the last whole sign-off run (see Power).
+The equivalence checks of sign-off pass on the routed netlist, and the
+synthesized netlist is proved equal to the RTL, but the equivalence checker
+gives no answer on the routed netlist, with its scan chains and clones,
+against the RTL.
