@@ -240,9 +240,12 @@ power-sources: $(LAYOUT_DIR)/htf_sector.final.def scripts/power_sources.tcl flow
 	  || { tail -20 build/power_sources.log; exit 1; }
 
 # a clean rebuild to GDS, the whole sign-off and the own checks; outside CI
+# (SIGNOFF_ARGS=--record writes the run into runs/signoff.csv)
+SIGNOFF_ARGS ?=
+
 signoff:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(CHECKS_DIR)
 	$(MAKE) layout views
 	$(MAKE) power-sources $(MACRO_POWER_LIB)
-	$(CI_SIGNOFF) -j $(THREADS) --out build/signoff/htf_sector; status=$$?; \
+	$(CI_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/htf_sector; status=$$?; \
 	  $(MAKE) own-checks || status=1; exit $$status
