@@ -33,10 +33,12 @@ global_route -congestion_report_file [file join $layout_dir global_route_congest
 estimate_parasitics -global_routing
 report_corner_timing global_route_before_repair
 
-# repairs on the global routes, with the touched nets routed again at the end
+# repairs on the global routes, with the touched nets routed again at the end;
+# copied gates and rebuilt cones would add sinks to the cloned registers, whose
+# limit holds after routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_gate_cloning -skip_remap
 repair_hold
 repair_design
 detailed_placement

@@ -140,7 +140,7 @@ def read_settings(path):
             text = line.strip()
             if not text or text.startswith("#"):
                 continue
-            match = re.fullmatch(r"set\s+(\w+)\s+(\{[^{}]*\}|\S+)", text)
+            match = re.fullmatch(r"set\s+(\w+(?:\(\w+\))?)\s+(\{[^{}]*\}|\S+)", text)
             if not match:
                 raise CheckError(f"{path}:{number}: line not understood: {text}")
             value = match.group(2)
