@@ -209,6 +209,21 @@ no control output is unknown, nor ``trk_data``, ``s_axi_rdata`` or
 ``s_axi_bresp`` while its valid is high. With ``+skip_reset`` it must fail.
 This covers the four-state part of finding R7.
 
+The clock gate test (``htf_clock_gate_tb``) is a second bench of the same top,
+run by sign-off for coverage and mutants with seeds 1 and 2. It binds a probe
+into every clock gate cell and every bank register file, because the main bench
+also runs on flat netlists, where no inner name survives. It sends 24 random
+stubs on each link and then two cycles of four stubs into each bank in turn,
+and keeps its own copy of every bank queue from the ports, checked against the
+stores seen at each register file. It fails when a transform's gated clock
+rises with no valid stub sampled on its link in the three edges before, or
+when a queue entry's gated clock rises while the entry is occupied. It also
+fails when an entry is never occupied, when a transform is never seen idle and
+running, or when a probe is missing. It checks only that the gates stop, not
+that they open, and it takes about 0.01 s a seed. It catches two mutants that
+hold a clock gate open (a transform's pipeline enable and a queue entry's
+enable), which change no output of the block.
+
 Running
 -------
 

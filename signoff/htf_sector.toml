@@ -55,6 +55,13 @@ name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 lib = "build/macro/fakeregfile_128x64.lib"
 
+# clock gate enables, checked through probes on the kit's clock gates and the
+# bank register files, since the main bench also runs on flat netlists
+[[extra_bench]]
+top = "htf_clock_gate_tb"
+files = ["model/htf_model_pkg.sv", "tests/htf_clock_gate_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
