@@ -17,7 +17,7 @@ export LAYOUT_DIR := $(abspath $(LAYOUT_DIR))
 export NETLIST := $(abspath $(SYNTH_NETLIST))
 export SDC_FILE := $(abspath $(FUNC_SDC))
 
-.PHONY: place cts route eco gds views layout check-floorplan check-floorplan-bad picture stage-report \
+.PHONY: place cts route eco gds views layout check-floorplan check-floorplan-bad picture runs-picture stage-report \
   clean-layout FORCE
 
 place: $(LAYOUT_DIR)/htf_sector.placed.def
@@ -157,6 +157,13 @@ check-floorplan-bad:
 	  || { echo "check-floorplan-bad: the check did not refuse the bad case as expected"; exit 1; }
 
 picture: $(LAYOUT_DIR)/placed.png
+
+# the README's picture of the routed layout
+runs-picture: $(LAYOUT_DIR)/htf_sector.final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath runs/layout.png) PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture_final.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/picture_final.log; exit 1; }
+	@test -s runs/layout.png
 
 $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/htf_sector.placed.def scripts/layout_picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \

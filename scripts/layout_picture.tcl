@@ -6,8 +6,12 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(PICTURE_DEF)
 
-# cells and macros only, without the power grid and rows
-save_image -resolution 0.1 \
+# cells and macros only, without the power grid and rows, in um per pixel
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Layers/* false} \
   -display_option {Nets/* false} \
   -display_option {Instances/Physical/* false} \
