@@ -42,7 +42,7 @@ Layers
 
 The block uses all metal layers up to M9. Its signals and clock nets are
 routed on M1 to M7 (clock nets on M4 to M7), the standard-cell rails are on M1
-and M2, and M5 to M8 carry the power straps and mesh. The supply pins are the
+and M2, and M5 to M9 carry the power straps and mesh. The supply pins are the
 M9 lines. The abstract obstructs M1 to M9 over the whole outline, so chip
 signals must be routed around the block and nothing of the chip but its supply
 connection may land on it. Outside the outline all layers are free for the
@@ -120,13 +120,13 @@ favour of the 3 mW estimate.
 
 The power of the whole block is reported by each whole sign-off run, at the
 workload of the testbench (see Verification plan, Stimulus). The run recorded
-in *First whole sign-off* reported 240.2 mW, with each register file counted
-at 3 mW, on the layout of commit 6c4b110. That layout had an earlier power
-grid, and no later whole run is recorded.
+in *Power grid rework* reported 85.8 mW, of which 60.1 mW are the register
+files at the 3 mW estimate, at TT.
 
-The limit on static IR drop is 3% of the supply on each rail. The run above
-measured 14.1% on ``VDD`` and 25.8% on ``VSS``, and the block is not signed
-off until this is met.
+The limit on static IR drop is 3% of the supply on each rail. The same run
+measured 1.58% (11.0 mV) on ``VDD`` and 1.95% (13.6 mV) on ``VSS`` with the
+bump alignment above. A drop at another alignment on the bump array was not
+analysed.
 
 Clocks
 ------
@@ -148,16 +148,17 @@ which have a typical view only).
 
 Each clock has a separate tree inside the block. The insertion delay of every
 sink must lie between 250 and 380 ps at SS, and the skew of each clock must be
-60 ps or less. The routed layout reports these figures, taken midway between
-early and late arrival over the flops and register-file clock pins.
+60 ps or less. The clock tree stage of the layout flow reports these figures
+for the layout of commit 7dcae55, taken midway between early and late arrival
+over the flops and register-file clock pins, with estimated parasitics.
 
 ===========  ======  ======  ==========  ==========  ==========  ===========
 Clock        Corner  Sinks   Least (ps)  Mean (ps)   Most (ps)   Spread (ps)
 ===========  ======  ======  ==========  ==========  ==========  ===========
-``clk``      SS      13713   300.2       315.1       325.5       25.3
-``clk``      FF      13713   170.4       179.9       190.2       19.8
-``axi_clk``  SS      147     318.9       319.6       321.0       2.1
-``axi_clk``  FF      147     175.4       176.3       177.9       2.5
+``clk``      SS      13713   313.7       325.0       334.3       20.6
+``clk``      FF      13713   179.0       187.9       200.9       21.9
+``axi_clk``  SS      147     322.9       323.8       325.2       2.3
+``axi_clk``  FF      147     177.8       178.7       180.2       2.3
 ===========  ======  ======  ==========  ==========  ==========  ===========
 
 The port budgets below are counted from the mean clock arrival at the block's
@@ -318,11 +319,10 @@ with the netlist and parasitics of the block and not to the timing models.
 Status
 ------
 
-The block is not signed off. Setup and hold are met at both corners in the
-layout flow's timing after the ECO stage (worst setup slack +8.4 ps at SS,
-worst hold slack +4.8 ps at FF), and the router left no violation. The static
-IR drop missed its limit on the last whole sign-off run (see Power).
-The equivalence checks of sign-off pass on the routed netlist, and the
-synthesized netlist is proved equal to the RTL, but the equivalence checker
-gives no answer on the routed netlist, with its scan chains and clones,
-against the RTL.
+The clean rebuild of commit 500008e passed the whole sign-off in both modes at
+every corner (worst setup slack +12.1 ps at SS, worst hold slack +4.9 ps at
+FF), with the static IR drop at 1.58% on ``VDD`` and 1.95% on ``VSS``, and the
+project's own checks passed. The equivalence checks of sign-off pass on the
+routed netlist, and the synthesized netlist is proved equal to the RTL, but
+the equivalence checker gives no answer on the routed netlist, with its scan
+chains and clones, against the RTL.
