@@ -7,3 +7,7 @@ define run_layout_stage
 	  laypnr -exit $(2) > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }; \
 	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/stage_times.txt
 endef
+
+# the router's own options that the layout scripts take by name
+LAYOUT_OPTIONS_FILE := tools/layout_options.tcl
+export LAYOUT_OPTIONS := $(abspath $(LAYOUT_OPTIONS_FILE))
