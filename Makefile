@@ -29,7 +29,7 @@ layout: gds
 
 # a stage reruns when the content of its script, settings or inputs changes,
 # or when the database before it is rebuilt
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(LAYOUT_OPTIONS_FILE)
 
 LAYOUT_STAGES := floorplan pdn scan_swap global_place clone scan_stitch detail_place \
   clock_tree global_route detail_route eco

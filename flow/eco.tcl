@@ -49,7 +49,7 @@ if {[llength $failing] == 0} {
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup -skip_gate_cloning -skip_remap
+  repair_timing -setup {*}$setup_repair_options
   repair_hold
   repair_design
   detailed_placement

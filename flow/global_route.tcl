@@ -38,7 +38,7 @@ report_corner_timing global_route_before_repair
 # limit holds after routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_gate_cloning -skip_remap
+repair_timing -setup {*}$setup_repair_options
 repair_hold
 repair_design
 detailed_placement

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(LAYOUT_OPTIONS)
 
 set platform $::env(PLATFORM_DIR)
 set layout_dir $::env(LAYOUT_DIR)
