@@ -186,6 +186,53 @@ clean-layout:
 include tools/checks.mk
 include tools/sim.mk
 
+# equivalence of the routed netlist with the synthesized one, which equiv
+# proves against the rtl; it stands in for the routed proof of the
+# equivalence checker, which gives no answer there
+EQUIV_ROUTED_NETLIST ?= $(LAYOUT_DIR)/htf_sector.final.v
+EQUIV_ROUTED_REFERENCE ?= $(SYNTH_NETLIST)
+EQUIV_ROUTED_DIR ?= build/equiv_routed
+EQUIV_ROUTED_WALL_S ?= 1200
+
+# both netlists in functional mode, without the scan outputs and the cells that have no pins
+EQUIV_ROUTED_ARGS = --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --tie scan_en=0 --tie test_mode=0 \
+  --drop-output scan_out --drop-cells 'FILLER*' --drop-cells 'TAPCELL*' --time-limit $(EQUIV_ROUTED_WALL_S)
+
+# $(1) reference, $(2) netlist, $(3) work folder; exit 0 for a proof, 1 for a difference and 2 for no answer
+routed_equiv = $(PYTHON) scripts/register_equiv.py --reference $(1) --netlist $(2) $(EQUIV_ROUTED_ARGS) \
+  --work $(3) > $(3).log 2>&1; status=$$?; cat $(3).log
+
+.PHONY: equiv-routed equiv-routed-bad
+
+equiv-routed: $(EQUIV_ROUTED_REFERENCE) $(abspath $(EQUIV_ROUTED_NETLIST)) scripts/register_equiv.py
+	@rm -rf $(EQUIV_ROUTED_DIR)/proof
+	@mkdir -p $(EQUIV_ROUTED_DIR)
+	@$(call routed_equiv,$(EQUIV_ROUTED_REFERENCE),$(EQUIV_ROUTED_NETLIST),$(EQUIV_ROUTED_DIR)/proof); \
+	  test $$status -eq 0 && grep -q '^equivalence: PASS' $(EQUIV_ROUTED_DIR)/proof.log \
+	  || { echo "equiv-routed: $(EQUIV_ROUTED_NETLIST) is not proved equal to $(EQUIV_ROUTED_REFERENCE) (exit $$status)"; \
+	  exit 1; }
+
+# the case whose clone loads the wrong input must pass once that input is
+# mended, and fail as it stands with exit 1 at the clone (2 is no answer)
+EQUIV_BAD_DIR := $(EQUIV_ROUTED_DIR)/bad
+EQUIV_BAD_REFERENCE := tests/cases/equiv_bad_synth.v
+EQUIV_BAD_NETLIST := tests/cases/equiv_bad_routed.v
+
+equiv-routed-bad: scripts/register_equiv.py $(EQUIV_BAD_REFERENCE) $(EQUIV_BAD_NETLIST)
+	@rm -rf $(EQUIV_BAD_DIR)
+	@mkdir -p $(EQUIV_BAD_DIR)
+	@sed '/_clone1 /s/\.D(stub0_data\[0\])/.D(stub0_data[1])/' $(EQUIV_BAD_NETLIST) > $(EQUIV_BAD_DIR)/mended.v
+	@! cmp -s $(EQUIV_BAD_NETLIST) $(EQUIV_BAD_DIR)/mended.v \
+	  || { echo "equiv-routed-bad: the clone of the bad case could not be mended"; exit 1; }
+	@$(call routed_equiv,$(EQUIV_BAD_REFERENCE),$(EQUIV_BAD_DIR)/mended.v,$(EQUIV_BAD_DIR)/mended); \
+	  test $$status -eq 0 || { echo "equiv-routed-bad: the mended case is not proved (exit $$status)"; exit 1; }
+	@$(call routed_equiv,$(EQUIV_BAD_REFERENCE),$(EQUIV_BAD_NETLIST),$(EQUIV_BAD_DIR)/case); \
+	  test $$status -eq 1 \
+	  && grep -q 'failed for at least 1 outputs: *u_transform.t2_layer\[1\]\$$_DFF_P__clone1/next_state' \
+	    $(EQUIV_BAD_DIR)/case.log \
+	  || { echo "equiv-routed-bad: the check did not refuse the clone of the bad case"; exit 1; }
+	@echo "equiv-routed-bad: refused as expected"
+
 # the register file's Liberty view without its power tables, for sign-off, which
 # adds the specification's estimate to each instance
 MACRO_POWER_LIB := build/macro/fakeregfile_128x64.lib
@@ -228,9 +275,10 @@ own-checks:
 	$(MAKE) stage-report STAGE_DB=11_eco CLOCK_TREE_BUILT=1
 	$(MAKE) latency xprop sim-selftest
 
-# the routed netlist's proof has not been reached yet; its miss is listed in
-# signoff/pending as equiv_routed, and any other outcome than a pass or that
-# listed miss fails the run
+# the equivalence checker's proof of the routed netlist has not been reached;
+# its miss is listed in signoff/pending as equiv_routed, and any other outcome
+# than a pass or that listed miss fails the run, while the routed netlist's
+# proof against the synthesized one must pass
 ci-equiv: ci-layout
 	$(MAKE) equiv
 	@$(MAKE) equiv EQUIV_SCAN=1 EQUIV_MODE=settled EQUIV_NETLIST=$(LAYOUT_DIR)/htf_sector.final.v \
@@ -239,6 +287,7 @@ ci-equiv: ci-layout
 	    grep -q '^equiv_routed ' signoff/pending || exit $$status; \
 	    echo "ci: routed netlist equivalence not proved (exit $$status), listed in signoff/pending"; \
 	  fi
+	$(MAKE) equiv-routed equiv-routed-bad
 
 # feed points of the IR-drop analysis, generated from the final layout
 power-sources: $(LAYOUT_DIR)/htf_sector.final.def scripts/power_sources.tcl flow/settings.tcl
