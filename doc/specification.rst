@@ -348,6 +348,11 @@ Columns      Logic cells  Flops       Area um2
 The largest value, 32, is nearest, so the block has 16 banks and 20 register
 files. Area includes the macros.
 
+The estimate of 85,000 cells was corrected to the measured count at RTL
+freeze: 73,714 synthesized cells at 32 columns, the top of the accepted range.
+The size ceiling of the limits is twice that count (148,000 cells), because
+synthesis settings alone move the count by about half.
+
 Floorplan
 ---------
 

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 170000
+cells = 148000
 
 [limits]
 ir_drop_pct = 3
@@ -58,3 +58,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_readout_cycles"
 max = 630
+
+# outline frozen with the RTL: die of 222.048 x 142.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 31656
