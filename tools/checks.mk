@@ -4,7 +4,7 @@ CHECK_THREADS ?= 2
 CHECK_LEFS_ALL := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS)
 
 .PHONY: check-scan check-scan-bad check-clock check-clock-bad check-cells check-cells-bad \
-  check-clones check-clones-bad
+  check-clones check-clones-bad stage-report-bad
 
 # netlist of the placed design, for the scan check until a routed one is given
 $(CHECKS_DIR)/htf_sector.placed.v: $(LAYOUT_DIR)/7_detail_place.odb
@@ -175,3 +175,19 @@ check-clones-bad: scripts/check_clones.tcl
 	  && grep -qF 't2_step[0]$$_DFF_P__clone1 of the clone record is not in the database' $(CHECKS_DIR)/check_clones_bad.log \
 	  && echo "check-clones-bad: refused as expected" \
 	  || { echo "check-clones-bad: the check did not refuse the bad case as expected"; exit 1; }
+
+# stage report: a stage below the limit, stages without a timed path and a column without registers
+STAGE_BAD_DIR := $(CHECKS_DIR)/stage_bad
+
+stage-report-bad: scripts/stage_report.tcl tests/cases/stage_bad.def tests/cases/stage_bad.sdc
+	@mkdir -p $(STAGE_BAD_DIR)
+	@STAGE_DB=$(abspath tests/cases/stage_bad.def) SDC_FILE=$(abspath tests/cases/stage_bad.sdc) \
+	  STAGE_REPORT_DIR=$(abspath $(STAGE_BAD_DIR)) CLOCK_TREE_BUILT=0 THREADS=$(CHECK_THREADS) \
+	  laypnr -threads $(CHECK_THREADS) -exit scripts/stage_report.tcl > $(STAGE_BAD_DIR)/run.log 2>&1; status=$$?; \
+	  test $$status -ne 0 \
+	  && grep -qF 'FAIL t1_, link 0: 22.4% of the period' $(STAGE_BAD_DIR)/stage_report.txt \
+	  && grep -qF 'FAIL t2_, link 0: no timed path' $(STAGE_BAD_DIR)/stage_report.txt \
+	  && grep -qF 'FAIL c1_, column 0: no timed path' $(STAGE_BAD_DIR)/stage_report.txt \
+	  && grep -qF 'FAIL c1_, column 1: no registers' $(STAGE_BAD_DIR)/stage_report.txt \
+	  && echo "stage-report-bad: refused as expected" \
+	  || { tail -5 $(STAGE_BAD_DIR)/run.log; echo "stage-report-bad: the report did not refuse the bad case as expected"; exit 1; }

@@ -4,7 +4,7 @@ define run_layout_stage
 	@mkdir -p $(LAYOUT_DIR)
 	@echo "layout stage $(1)"
 	@start=$$(date +%s); \
-	  laypnr -exit $(2) > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }; \
+	  THREADS=$(LAYOUT_THREADS) laypnr -exit $(2) > $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(1).log; exit 1; }; \
 	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/stage_times.txt
 endef
 
