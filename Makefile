@@ -1,5 +1,7 @@
 # the size follows the rtl default unless given on the command line
-THREADS ?= 4
+# the layout repeats exactly only at one thread count, so every build places and routes at this one
+LAYOUT_THREADS := 8
+SIGNOFF_JOBS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
@@ -12,7 +14,7 @@ LAYOUT_DIR ?= build/layout
 SYNTH_NETLIST ?= build/synth/htf_sector.synth.v
 FUNC_SDC ?= constraints/htf_sector.func.sdc
 
-export PLATFORM_DIR THREADS
+export PLATFORM_DIR
 export LAYOUT_DIR := $(abspath $(LAYOUT_DIR))
 export NETLIST := $(abspath $(SYNTH_NETLIST))
 export SDC_FILE := $(abspath $(FUNC_SDC))
@@ -158,16 +160,18 @@ check-floorplan-bad:
 
 picture: $(LAYOUT_DIR)/placed.png
 
-# the README's picture of the routed layout
-runs-picture: $(LAYOUT_DIR)/htf_sector.final.def scripts/layout_picture.tcl
-	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath runs/layout.png) PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture_final.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/picture_final.log; exit 1; }
-	@test -s runs/layout.png
+# the README's picture of the routed layout, with the units in colour and the macros named,
+# reduced to a palette to stay small
+runs-picture: $(LAYOUT_DIR)/htf_sector.final.def scripts/layout_picture.tcl scripts/picture_palette.py
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $(LAYOUT_DIR))/layout_full.png PICTURE_RESOLUTION=0.25 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads 4 -exit scripts/layout_picture.tcl \
+	  > $(LAYOUT_DIR)/picture_final.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture_final.log; exit 1; }
+	$(PYTHON) scripts/picture_palette.py --input $(LAYOUT_DIR)/layout_full.png \
+	  --colors $(LAYOUT_DIR)/layout_full.png.colors --output runs/layout.png --max-bytes 200000
 
 $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/htf_sector.placed.def scripts/layout_picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	  openroad -gui -no_init -threads 4 -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 	@test -s $@
 
@@ -241,27 +245,38 @@ $(MACRO_POWER_LIB): scripts/macro_power_view.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/macro_power_view.py $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $@
 
-# continuous integration: the testbench and mutants in sign-off, the flow through
-# routing, equivalence, the early sign-off on the placed layout, the layout's own
-# checks and the sign-off checks that need no GDS deck, each failing the run
+# continuous integration in branches side by side: the testbench, mutants and coverage
+# in sign-off, and the flow to GDS followed by three branches that read the layout
+# (sign-off's early and layout checks, the own checks, the equivalence proofs)
 CI_SIGNOFF := signoff run signoff/htf_sector.toml
 CI_FINAL_DB := $(LAYOUT_DIR)/11_eco.odb
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+CI_LAYOUT_CHECKS := constrained,sdc,exceptions,placement,macros,grid,routing,slack,electrical,clocks
+CI_TIMES := build/ci_times.txt
 
-.PHONY: ci ci-function ci-layout ci-checks ci-equiv
+# $(1) step name, $(2) command; the step's wall time goes to the log and to $(CI_TIMES)
+ci_step = start=$$(date +%s); $(2); status=$$?; \
+  echo "ci step $(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(CI_TIMES); exit $$status
 
-ci: ci-function ci-layout ci-checks ci-equiv
+.PHONY: ci ci-built ci-function ci-layout ci-checks ci-equiv
+
+ci:
+	@mkdir -p build && rm -f $(CI_TIMES)
+	@$(call ci_step,all,$(MAKE) -j 4 --output-sync=target ci-function ci-layout ci-checks ci-equiv)
 	@echo "ci: all steps passed"
 
+ci-built: $(MACRO_POWER_LIB)
+	@$(call ci_step,synthesis and layout,$(MAKE) -j 1 $(LAYOUT_DIR)/htf_sector.final.gds views)
+
 ci-function: $(MACRO_POWER_LIB)
-	$(CI_SIGNOFF) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff_function
+	@$(call ci_step,function,$(CI_SIGNOFF) --only $(CI_FUNCTION_CHECKS) -j 4 --out build/signoff_function)
 
-ci-layout: $(LAYOUT_DIR)/htf_sector.final.gds views $(MACRO_POWER_LIB)
-	$(CI_SIGNOFF) --early $(LAYOUT_DIR)/htf_sector.placed.def --out build/signoff_early
-	$(CI_SIGNOFF) --only constrained,sdc,exceptions,placement,macros,grid,routing,slack,electrical,clocks \
-	  -j $(THREADS) --out build/signoff_layout
+ci-layout: ci-built
+	@$(call ci_step,early sign-off,$(CI_SIGNOFF) --early $(LAYOUT_DIR)/htf_sector.placed.def --out build/signoff_early)
+	@$(call ci_step,layout sign-off,$(CI_SIGNOFF) --only $(CI_LAYOUT_CHECKS) -j 4 --out build/signoff_layout)
 
-ci-checks: ci-layout
-	$(MAKE) own-checks
+ci-checks: ci-built
+	@$(call ci_step,own checks,$(MAKE) -j 1 own-checks)
 
 # the project's own checks on the routed layout, each with its refused bad case
 .PHONY: own-checks power-sources signoff
@@ -271,6 +286,7 @@ own-checks:
 	$(MAKE) check-clock CLOCK_DB=$(CI_FINAL_DB) CLOCK_SPEF=$(VIEWS_DIR)/htf_sector_ss.spef check-clock-bad
 	$(MAKE) check-cells CELLS_DEF=$(LAYOUT_DIR)/htf_sector.final.def check-cells-bad
 	$(MAKE) check-clones CLONES_DB=$(CI_FINAL_DB) check-clones-bad
+	$(MAKE) stage-report-bad
 	$(MAKE) check-scan SCAN_NETLIST=$(LAYOUT_DIR)/htf_sector.final.v check-scan-bad
 	$(MAKE) stage-report STAGE_DB=11_eco CLOCK_TREE_BUILT=1
 	$(MAKE) latency xprop sim-selftest
@@ -279,7 +295,7 @@ own-checks:
 # its miss is listed in signoff/pending as equiv_routed, and any other outcome
 # than a pass or that listed miss fails the run, while the routed netlist's
 # proof against the synthesized one must pass
-ci-equiv: ci-layout
+ci-equiv: ci-built
 	$(MAKE) equiv
 	@$(MAKE) equiv EQUIV_SCAN=1 EQUIV_MODE=settled EQUIV_NETLIST=$(LAYOUT_DIR)/htf_sector.final.v \
 	  EQUIV_DIR=build/synth/equiv_final EQUIV_WALL_S=1200; status=$$?; \
@@ -303,5 +319,5 @@ signoff:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(CHECKS_DIR)
 	$(MAKE) layout views
 	$(MAKE) power-sources $(MACRO_POWER_LIB)
-	$(CI_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/htf_sector; status=$$?; \
+	$(CI_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/htf_sector; status=$$?; \
 	  $(MAKE) own-checks || status=1; exit $$status
