@@ -20,8 +20,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # scan controls
-# scan_en is held at 1 for the whole shift, so capture is not timed in this mode
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free, so that this mode times the capture cycle of a test (scan_en low)
+# as well as the shift (scan_en high), both with test_mode high
 # test_mode opens every clock gate and holds the synchronized resets inactive
 set_case_analysis 1 [get_ports test_mode]
 

@@ -232,7 +232,7 @@ The block is timed in two modes, each with a separate constraint file.
 Mode       ``scan_en``  ``test_mode``  Clocks                      Port budgets
 =========  ===========  =============  ==========================  ================================
 func       0            0              709 and 1418 ps             as in Port timing
-shift      1            1              both 10 ns, one source      scan ports 3 ns in and out, the
+shift      free         1              both 10 ns, one source      scan ports 3 ns in and out, the
                                                                    others as in func
 =========  ===========  =============  ==========================  ================================
 
@@ -240,8 +240,9 @@ In func, ``scan_en`` and ``test_mode`` must be held at 0, and ``scan_out`` is
 undefined. In shift, ``test_mode`` opens every clock gate through its test
 enable and holds the synchronized resets inactive, and the register-file
 enables are held low. The shift budgets leave 30% of the shift period outside
-the block at the scan ports. Capture with ``test_mode`` high is timed in
-neither mode.
+the block at the scan ports. The shift mode leaves ``scan_en`` free, so that
+it times the capture cycle of a test as well as the shift, both at 100 MHz.
+Capture at the functional period with ``test_mode`` high is not timed.
 
 Scan chains
 -----------
