@@ -4,24 +4,23 @@ Runs
 Each row is one run of the flow that decided something. Setup is the worst
 slack at SS and hold the worst at FF, from the flow's own reports (the
 placement rows at SS with ideal clocks). Overflow is what global routing left
-over the adjusted capacity, and DRC the router's count after detailed routing.
-Area is the standard-cell area.
+over the adjusted capacity after its last repair, in tracks on gcell edges,
+every such edge with free tracks under the unadjusted capacity. DRC is the
+router's count after detailed routing. Area is the cell area with the
+register files.
 
-===============  =======  ========  =========  ==========  ======  ==========  ===  ========
-Run              Commit   Columns   Stage      Setup ps    TNS ps  Hold ps     DRC  Area um2
-===============  =======  ========  =========  ==========  ======  ==========  ===  ========
-size sweep       e6c4191  14 to 32  synthesis  see record
-first placement  30e7a13  28        placement  +17.9       0       -11.3 (SS)  n/a  not kept
-first route      80f5280  32        GDS        +4.9        0       +3.8        0    19,079
-clone limit      09e69d9  32        GDS        +7.5        0       +4.4        0    19,073
-power grid       4b4b114  32        GDS        +8.4        0       +4.8        0    19,128
-clone repair     500008e  32        GDS        +5.7        0       +5.0        0    19,199
-===============  =======  ========  =========  ==========  ======  ==========  ===  ========
+===============  =======  ========  =========  ========  ======  ==========  ========  ===  ========
+Run              Commit   Columns   Stage      Setup ps  TNS ps  Hold ps     Overflow  DRC  Area um2
+===============  =======  ========  =========  ========  ======  ==========  ========  ===  ========
+size sweep       e6c4191  14 to 32  synthesis  n/a       n/a     n/a         n/a       n/a  see record
+first placement  30e7a13  28        placement  +17.9     0       -11.3 (SS)  n/a       n/a  not kept
+first route      80f5280  32        GDS        +4.9      0       +3.8        19 on 18  0    19,079
+clone limit      09e69d9  32        GDS        +7.5      0       +4.4        22 on 19  0    19,073
+power grid       4b4b114  32        GDS        +8.4      0       +4.8        22 on 17  0    19,128
+clone repair     500008e  32        GDS        +5.7      0       +5.0        15 on 20  0    19,199
+===============  =======  ========  =========  ========  ======  ==========  ========  ===  ========
 
-Overflow at global route: 19 tracks on 18 gcell edges in the first route and
-22 tracks on 19 edges in the clone limit run (22 on 17 with the new power grid, 15 on 20 with the clone repair), all on edges with free tracks
-under the unadjusted capacity, and detailed routing left no violation in
-either.
+Detailed routing left no violation after any of the routed runs.
 
 Records:
 
