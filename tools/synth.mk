@@ -32,7 +32,15 @@ $(SYNTH_DIR)/num_columns: FORCE
 	@mkdir -p $(@D)
 	@echo $(NUM_COLUMNS) | cmp -s - $@ || echo $(NUM_COLUMNS) > $@
 
-$(SYNTH_NETLIST): tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(SYNTH_DIR)/num_columns
+# the netlist is rebuilt when the content of its inputs changes, not their dates
+SYNTH_INPUTS := tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(SYNTH_DIR)/num_columns
+
+$(SYNTH_DIR)/synth.inputs: $(SYNTH_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) NUM_COLUMNS=$(NUM_COLUMNS) \
 	  SYNTH_LIBS="$(SYNTH_LIBS)" RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
