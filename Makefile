@@ -113,12 +113,22 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/htf_sector,.lef .v _ss.lib _ff.lib _ss.sp
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/htf_sector.lef $(VIEWS_DIR)/htf_sector.v &: $(LAYOUT_DIR)/11_eco.odb flow/abstract_view.tcl $(FLOW_COMMON)
+# a view is rewritten when its database is rebuilt or the content of its scripts and constraints changes
+VIEW_STAGES := abstract_view timing_view mode_view
+STAGE_INPUTS_abstract_view := flow/abstract_view.tcl $(FLOW_COMMON)
+STAGE_INPUTS_timing_view := flow/timing_view.tcl flow/corners.tcl $(FLOW_COMMON) $(FUNC_SDC)
+STAGE_INPUTS_mode_view := flow/mode_view.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+
+$(patsubst %,$(VIEWS_DIR)/%.inputs,$(VIEW_STAGES)): $(VIEWS_DIR)/%.inputs: $$(STAGE_INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(STAGE_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS_DIR)/htf_sector.lef $(VIEWS_DIR)/htf_sector.v &: $(LAYOUT_DIR)/11_eco.odb $(VIEWS_DIR)/abstract_view.inputs
 	@mkdir -p $(VIEWS_DIR)
 	$(call run_layout_stage,abstract_view,flow/abstract_view.tcl)
 
-$(VIEWS_DIR)/htf_sector_%.lib $(VIEWS_DIR)/htf_sector_%.spef &: $(LAYOUT_DIR)/11_eco.odb flow/timing_view.tcl \
-  flow/corners.tcl $(FLOW_COMMON) $(FUNC_SDC)
+$(VIEWS_DIR)/htf_sector_%.lib $(VIEWS_DIR)/htf_sector_%.spef &: $(LAYOUT_DIR)/11_eco.odb $(VIEWS_DIR)/timing_view.inputs
 	@mkdir -p $(VIEWS_DIR)
 	$(call run_layout_stage,timing_view_$*,flow/timing_view.tcl)
 
@@ -127,13 +137,60 @@ $(VIEWS_DIR)/htf_sector.%.sdc: export VIEW_MODE = $*
 $(VIEWS_DIR)/htf_sector.func.sdc: export VIEW_SDC = $(abspath $(FUNC_SDC))
 $(VIEWS_DIR)/htf_sector.shift.sdc: export VIEW_SDC = $(abspath $(SHIFT_SDC))
 
-$(VIEWS_DIR)/htf_sector.%.sdc: $(LAYOUT_DIR)/11_eco.odb flow/mode_view.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEWS_DIR)/htf_sector.%.sdc: $(LAYOUT_DIR)/11_eco.odb $(VIEWS_DIR)/mode_view.inputs
 	@mkdir -p $(VIEWS_DIR)
 	$(call run_layout_stage,mode_view_$*,flow/mode_view.tcl)
 
 $(VIEWS_DIR)/htf_sector.gds: $(LAYOUT_DIR)/htf_sector.final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# hand-off timing models against flat timing of the routed block, at both corners
+COMPARE_DIR ?= build/views_compare
+COMPARE_TOLERANCE ?= 5
+COMPARE_THREADS ?= 4
+
+# $(1) step, $(2) corner, $(3) timing model, $(4) work folder
+compare_views_step = COMPARE_STEP=$(1) COMPARE_CORNER=$(2) COMPARE_MODEL=$(abspath $(3)) \
+  COMPARE_LEF=$(VIEWS_DIR)/htf_sector.lef COMPARE_NETLIST=$(VIEWS_DIR)/htf_sector.v \
+  COMPARE_SPEF=$(VIEWS_DIR)/htf_sector_$(2).spef COMPARE_SDC=$(SDC_FILE) COMPARE_DIR=$(abspath $(4)) \
+  COMPARE_TOLERANCE=$(COMPARE_TOLERANCE) THREADS=$(COMPARE_THREADS) \
+  openroad -threads $(COMPARE_THREADS) -no_init -no_splash -exit scripts/compare_views.tcl \
+  > $(4)/$(1)$(if $(2),_$(2)).log 2>&1
+
+COMPARE_INPUTS = scripts/compare_views.tcl flow/setup.tcl flow/corners.tcl $(FUNC_SDC)
+
+$(COMPARE_DIR)/figures_flat_%.txt: $(VIEWS_DIR)/htf_sector.v $(VIEWS_DIR)/htf_sector_%.spef $(COMPARE_INPUTS)
+	@mkdir -p $(@D)
+	@$(call compare_views_step,flat,$*,,$(@D)) || { tail -20 $(@D)/flat_$*.log; exit 1; }
+
+$(COMPARE_DIR)/figures_model_%.txt: $(VIEWS_DIR)/htf_sector_%.lib $(VIEWS_DIR)/htf_sector.lef $(COMPARE_INPUTS)
+	@mkdir -p $(@D)
+	@$(call compare_views_step,model,$*,$(VIEWS_DIR)/htf_sector_$*.lib,$(@D)) || { tail -20 $(@D)/model_$*.log; exit 1; }
+
+.PHONY: compare-views compare-views-bad
+
+compare-views: $(foreach side,model flat,$(foreach corner,ss ff,$(COMPARE_DIR)/figures_$(side)_$(corner).txt))
+	@$(call compare_views_step,table,,,$(COMPARE_DIR)); status=$$?; cat $(COMPARE_DIR)/table.log; \
+	  test $$status -eq 0 && grep -q '^views comparison passed' $(COMPARE_DIR)/table.log \
+	  || { echo "compare-views: the timing models differ from flat timing (exit $$status)"; exit 1; }
+
+# the slow model in place of the fast one must fail at FF, with exit 1, and pass at SS
+COMPARE_BAD_DIR := $(COMPARE_DIR)/bad
+
+compare-views-bad: $(COMPARE_DIR)/figures_model_ss.txt $(COMPARE_DIR)/figures_flat_ss.txt \
+  $(COMPARE_DIR)/figures_flat_ff.txt
+	@rm -rf $(COMPARE_BAD_DIR)
+	@mkdir -p $(COMPARE_BAD_DIR)
+	@cp $^ $(COMPARE_BAD_DIR)
+	@$(call compare_views_step,model,ff,$(VIEWS_DIR)/htf_sector_ss.lib,$(COMPARE_BAD_DIR)) \
+	  || { tail -20 $(COMPARE_BAD_DIR)/model_ff.log; exit 1; }
+	@$(call compare_views_step,table,,,$(COMPARE_BAD_DIR)); status=$$?; cat $(COMPARE_BAD_DIR)/table.log; \
+	  test $$status -eq 1 \
+	  && grep -q '^  fitter_link max at ff on clk: model' $(COMPARE_BAD_DIR)/table.log \
+	  && ! grep -q '^  .* at ss' $(COMPARE_BAD_DIR)/table.log \
+	  && echo "compare-views-bad: refused as expected" \
+	  || { echo "compare-views-bad: the comparison did not refuse the slow model at FF as expected"; exit 1; }
 
 # floorplan and scan targets, held against the placed design
 CHECK_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -287,6 +344,7 @@ own-checks:
 	$(MAKE) check-cells CELLS_DEF=$(LAYOUT_DIR)/htf_sector.final.def check-cells-bad
 	$(MAKE) check-clones CLONES_DB=$(CI_FINAL_DB) check-clones-bad
 	$(MAKE) stage-report-bad
+	$(MAKE) compare-views compare-views-bad
 	$(MAKE) check-scan SCAN_NETLIST=$(LAYOUT_DIR)/htf_sector.final.v check-scan-bad
 	$(MAKE) stage-report STAGE_DB=11_eco CLOCK_TREE_BUILT=1
 	$(MAKE) latency xprop sim-selftest

@@ -283,39 +283,118 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into ``build/views``,
-rebuilding the layout first where it is out of date. Each timing corner and
-each mode is written in a separate session. The last build holds all nine
-files.
+rebuilding the layout first where it is out of date. All views but the GDS are
+written from the database of the ECO stage, each timing corner and each mode
+in a separate session.
 
-========================  ========================================================
-File                      Content
-========================  ========================================================
-``htf_sector.lef``        abstract: outline, signal pins, M9 supply pins and the
-                          obstruction of M1 to M9 over the outline
-``htf_sector.gds``        layout, a copy of the merged GDS of ``make layout``
-``htf_sector.v``          netlist after the ECO stage, with scan flops, chains
-                          and clones
-``htf_sector_ss.lib``     timing model at SS (0.63 V, 100 C)
-``htf_sector_ff.lib``     timing model at FF (0.77 V, 0 C)
-``htf_sector_ss.spef``    extracted parasitics at SS
-``htf_sector_ff.spef``    extracted parasitics at FF
-``htf_sector.func.sdc``   constraints of the func mode
-``htf_sector.shift.sdc``  constraints of the shift mode
-========================  ========================================================
+========================  ==========================  ==============  ===================================
+File                      Made by                     Corner or mode  Left out
+========================  ==========================  ==============  ===================================
+``htf_sector.lef``        ``flow/abstract_view.tcl``  any             all but the outline, the signal
+                                                                      pins and the M9 supply pins, with
+                                                                      M1 to M9 obstructed over the
+                                                                      whole outline
+``htf_sector.v``          ``flow/abstract_view.tcl``  any             supply connections
+``htf_sector_ss.lib``     ``flow/timing_view.tcl``    SS, func        driving cell of the inputs, clock
+                                                                      uncertainty, derates of the delay
+                                                                      arcs, power
+``htf_sector_ff.lib``     ``flow/timing_view.tcl``    FF, func        as at SS
+``htf_sector_ss.spef``    ``flow/timing_view.tcl``    SS              nothing of the routed nets
+``htf_sector_ff.spef``    ``flow/timing_view.tcl``    FF              nothing of the routed nets
+``htf_sector.func.sdc``   ``flow/mode_view.tcl``      func            shift, with ``scan_en`` and
+                                                                      ``test_mode`` held at 0
+``htf_sector.shift.sdc``  ``flow/mode_view.tcl``      shift           capture at the functional period,
+                                                                      with ``test_mode`` held at 1
+``htf_sector.gds``        ``scripts/merge_gds.py``    any             layout of the register files
+                          (copy)
+========================  ==========================  ==============  ===================================
+
+SS is 0.63 V at 100 C and FF is 0.77 V at 0 C. The netlist holds the scan
+flops, chains and clones, and the fill and tap cells. The platform has one set
+of extraction rules, so both SPEF files are extracted with the same rules.
 
 The kit has no layout for ``fakeregfile_128x64``, so the 20 register files are
 empty cells in the GDS, placed under the macro name. The chip's GDS merge must
 supply their layout.
 
-The timing models are written with propagated clocks from the func
-constraints, with the driving cells of the inputs removed, because the
-driver of the clock ports would otherwise be counted into every arc of the
-model.
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model is written in a session that has only its corner's
+libraries loaded, because with both corners loaded the fast model would get
+the slow clock-to-output times. The models are written with propagated clocks
+and the corner's extracted parasitics, from the func constraints without the
+driving cells of the inputs, because the driver of the clock ports would
+otherwise be counted into every arc of the model. They hold no clock
+uncertainty, which the chip adds at its own level.
+
+The func constraints hold ``test_mode`` at 0, and hold ``scan_en`` at 0 only
+for sign-off. In the models ``test_mode`` therefore has no arcs and the clock
+gates are timed with their functional enables, while ``scan_en`` is free and
+has setup and hold arcs to both clocks. Together with the arcs of ``scan_in``
+and ``scan_out`` at the ends of the chains, the models thus carry the scan
+shift paths, and their values do not depend on the clock period. A model
+written with ``scan_en`` held at 0 differed only in the arcs of ``scan_en``.
+
+The setup and hold constraints of the models include the 5% derates of the
+func constraints, but their clock-to-output arcs do not. The chip must derate
+the cell delays of the models by 5% early and late, as a global
+``set_timing_derate -cell_delay`` like the block's own does, and must not
+derate their checks again. Without that derate the clock-to-output times are
+5% optimistic for both setup and hold, by up to 26 ps at SS on the fitter
+link.
+
+The bound of 709 ps on the resets ignores clock latency and has no equivalent
+in Liberty. The models give the recovery check at the clear pins of the reset
+synchronizers against the clock port instead, and the chip must set the bound
+in its own constraints.
+
+``make compare-views`` holds the models against flat timing of the routed
+block at each corner. The model is read in a wrapper with the clocks, the
+4 fF loads and the global cell derates of the func constraints. The flat timing
+reads the corner's cell libraries, ``htf_sector.v`` and the corner's SPEF, with
+propagated clocks and the func constraints less the driving cells, the port
+delays and the clock uncertainty. Both sides take zero port delays against the
+clock port and zero input slew. For each group of inputs the table gives the
+worst setup and hold constraint at the port, and for each group of outputs the
+longest and the shortest delay from the clock port, each over both clocks. The
+check fails where a figure of a group and clock differs by more than 5 ps or
+has a path on one side only, or where a group has no path.
+``compare-views-bad`` must see it refuse the slow model given as the fast one.
+These figures, in ps, were measured by ``make compare-views`` on the views of
+commit e9cca7f.
+
+=================================  =======  ========  =======  ========  =======
+Ports                              Figure   SS model  SS flat  FF model  FF flat
+=================================  =======  ========  =======  ========  =======
+``stub*``, ``stub_sync``           setup    -14.6     -14.6    -42.6     -42.6
+``stub*``, ``stub_sync``           hold     177.7     177.7    126.2     126.2
+``trk_data``, ``trk_valid``        max      568.2     567.5    353.1     353.1
+``trk_data``, ``trk_valid``        min      390.9     390.9    214.7     214.8
+``s_axi_*`` inputs                 setup    287.5     287.2    163.5     163.2
+``s_axi_*`` inputs                 hold     247.0     246.4    141.1     141.1
+``s_axi_*`` outputs                max      746.5     746.3    394.9     395.0
+``s_axi_*`` outputs                min      410.5     410.8    220.1     220.2
+``scan_in``                        setup    -32.0     -31.9    -40.7     -40.7
+``scan_in``                        hold     175.5     175.5    124.5     124.5
+``scan_out``                       max      519.1     519.4    280.9     280.6
+``scan_out``                       min      383.1     383.2    212.4     212.4
+``scan_en``                        setup    87.2      87.3     67.8      67.8
+``scan_en``                        hold     181.6     181.5    111.9     112.7
+``rst_n``, ``axi_rst_n``           setup    -199.0    -199.0   -123.3    -123.4
+=================================  =======  ========  =======  ========  =======
+
+The largest difference is 0.8 ps. The resets have no hold figure, because the
+constraints drop the removal check.
+
+Mode constraints
+~~~~~~~~~~~~~~~~
 
 The mode constraints are those that sign-off reads, with ``scan_en`` held at 0
 in func. Their port delays are given against the clock pin of one register
-inside the block, the one nearest the mean arrival, so they apply to timing
-with the netlist and parasitics of the block and not to the timing models.
+inside the block, the one nearest the mean arrival at SS with the extracted
+wires, so they apply to timing with the netlist and parasitics of the block
+and not to the timing models.
 
 Status
 ------
