@@ -37,8 +37,8 @@ SYNTH_INPUTS := tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(SYNTH_DIR)/num_column
 
 $(SYNTH_DIR)/synth.inputs: $(SYNTH_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@md5sum $(SYNTH_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $(SYNTH_INPUTS) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	rm -rf $(SYNTH_DIR)/stages
