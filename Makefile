@@ -39,8 +39,8 @@ LAYOUT_STAGES := floorplan pdn scan_swap global_place clone scan_stitch detail_p
 .SECONDEXPANSION:
 $(patsubst %,$(LAYOUT_DIR)/%.inputs,$(LAYOUT_STAGES)): $(LAYOUT_DIR)/%.inputs: $$(STAGE_INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
-	@md5sum $(STAGE_INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $(STAGE_INPUTS_$*) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 STAGE_INPUTS_floorplan := flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_NETLIST) $(FUNC_SDC)
 STAGE_INPUTS_pdn := flow/pdn.tcl $(FLOW_COMMON)
@@ -121,8 +121,8 @@ STAGE_INPUTS_mode_view := flow/mode_view.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_
 
 $(patsubst %,$(VIEWS_DIR)/%.inputs,$(VIEW_STAGES)): $(VIEWS_DIR)/%.inputs: $$(STAGE_INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
-	@md5sum $(STAGE_INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $(STAGE_INPUTS_$*) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(VIEWS_DIR)/htf_sector.lef $(VIEWS_DIR)/htf_sector.v &: $(LAYOUT_DIR)/11_eco.odb $(VIEWS_DIR)/abstract_view.inputs
 	@mkdir -p $(VIEWS_DIR)
