@@ -47,10 +47,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # a plain via stack from M6 to M8 leaves the M8 straps unconnected, so M7
 # carries straps of its own; the default cut pitches break the V6 and V8
 # spacing rules
+# M7 straps are as wide as M6 so that pdngen takes the kit's bar vias between
+# them, and the M7 to M8 cuts are at twice their pitch, because the DRC deck
+# flags every square V6 and V7 cut that is narrower than the strap above it
 lassign $m7_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.156 0.156}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # register file grids: M5 straps across the macros' M4 strips

@@ -33,7 +33,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 set rail_width 0.018
 set m5_strap {0.12 0.072 2.7 0.3}
 set m6_strap {0.288 0.096 5.4 0.513}
-set m7_strap {0.544 1.6 10.8 2.528}
+set m7_strap {0.288 1.6 10.8 2.528}
 set m8_strap {1.8 1.0 5.6 1.0}
 set macro_m5_strap {0.12 0.072 1.08 0.54}
 
