@@ -246,6 +246,7 @@ clean-layout:
 
 include tools/checks.mk
 include tools/sim.mk
+include tools/equiv_steps.mk
 
 # equivalence of the routed netlist with the synthesized one, which equiv
 # proves against the rtl; it stands in for the routed proof of the
@@ -263,7 +264,21 @@ EQUIV_ROUTED_ARGS = --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --tie 
 routed_equiv = $(PYTHON) scripts/register_equiv.py --reference $(1) --netlist $(2) $(EQUIV_ROUTED_ARGS) \
   --work $(3) > $(3).log 2>&1; status=$$?; cat $(3).log
 
-.PHONY: equiv-routed equiv-routed-bad
+.PHONY: equiv-routed equiv-routed-bad equiv-clone-registers
+
+# the one stage that the equivalence checker gives no answer on, the copies of
+# the cloned registers, proved by the same open-tool check; the scan flops have
+# no SI connection before stitching, and are tied low, which scan_en at 0 hides
+EQUIV_CLONE_DIR := $(EQUIV_STEPS_DIR)/clone_registers_open
+
+equiv-clone-registers: $(EQUIV_STEPS_UNCLONED) $(EQUIV_STEP_NET_clone) scripts/register_equiv.py scripts/tie_open_si.awk
+	@rm -rf $(EQUIV_CLONE_DIR) $(EQUIV_CLONE_DIR)_in
+	@mkdir -p $(EQUIV_CLONE_DIR)_in
+	@awk -f scripts/tie_open_si.awk $(EQUIV_STEPS_UNCLONED) > $(EQUIV_CLONE_DIR)_in/reference.v
+	@awk -f scripts/tie_open_si.awk $(EQUIV_STEP_NET_clone) > $(EQUIV_CLONE_DIR)_in/netlist.v
+	@$(call routed_equiv,$(EQUIV_CLONE_DIR)_in/reference.v,$(EQUIV_CLONE_DIR)_in/netlist.v,$(EQUIV_CLONE_DIR)); \
+	  test $$status -eq 0 && grep -q '^equivalence: PASS' $(EQUIV_CLONE_DIR).log \
+	  || { echo "equiv-clone-registers: the cloned registers are not proved (exit $$status)"; exit 1; }
 
 equiv-routed: $(EQUIV_ROUTED_REFERENCE) $(abspath $(EQUIV_ROUTED_NETLIST)) scripts/register_equiv.py
 	@rm -rf $(EQUIV_ROUTED_DIR)/proof
@@ -315,11 +330,11 @@ CI_TIMES := build/ci_times.txt
 ci_step = start=$$(date +%s); $(2); status=$$?; \
   echo "ci step $(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(CI_TIMES); exit $$status
 
-.PHONY: ci ci-built ci-function ci-layout ci-checks ci-equiv
+.PHONY: ci ci-built ci-function ci-layout ci-checks
 
 ci:
 	@mkdir -p build && rm -f $(CI_TIMES)
-	@$(call ci_step,all,$(MAKE) -j 4 --output-sync=target ci-function ci-layout ci-checks ci-equiv)
+	@$(call ci_step,all,$(MAKE) -j 5 --output-sync=target ci-function ci-layout ci-checks ci-equiv ci-equiv-routed)
 	@echo "ci: all steps passed"
 
 ci-built: $(MACRO_POWER_LIB)
@@ -349,19 +364,44 @@ own-checks:
 	$(MAKE) stage-report STAGE_DB=11_eco CLOCK_TREE_BUILT=1
 	$(MAKE) latency xprop sim-selftest
 
-# the equivalence checker's proof of the routed netlist has not been reached;
-# its miss is listed in signoff/pending as equiv_routed, and any other outcome
-# than a pass or that listed miss fails the run, while the routed netlist's
-# proof against the synthesized one must pass
+# the equivalence checker proves the synthesized netlist against the rtl and
+# every layout stage against the one before, except the register copies of the
+# clone stage, where it gives no answer; that miss is listed in signoff/pending
+# as equiv_routed, the open-tool proof of those copies must pass, and any other
+# outcome fails the run
+.PHONY: ci-equiv ci-equiv-routed equiv-steps-listed
+
 ci-equiv: ci-built
-	$(MAKE) equiv
+	@$(call ci_step,equivalence of synthesis,$(MAKE) equiv)
+	@$(call ci_step,equivalence by layout stage,$(MAKE) equiv-steps-listed)
+	@$(call ci_step,register copies by open tools,$(MAKE) equiv-clone-registers)
+	@$(call ci_step,equivalence by stage bad case,$(MAKE) equiv-steps-bad)
+	@$(call ci_step,routed against synthesized by open tools,$(MAKE) equiv-routed equiv-routed-bad)
+
+equiv-steps-listed:
+	@$(MAKE) equiv-steps; status=$$?; \
+	  if [ $$status -ne 0 ]; then \
+	    grep -q '^equiv_routed ' signoff/pending || exit $$status; \
+	    open=$$(awk 'NR > 1 && $$5 != "unchanged" && !($$5 == "exit" && $$6 == "0") {printf "%s:%s ", $$1, $$6}' \
+	      $(EQUIV_STEPS_DIR)/summary.txt); \
+	    test "$$open" = "clone:2 clone_registers:2 " \
+	      || { echo "ci: layout stages not proved beyond the listed miss: $$open"; exit 1; }; \
+	    echo "ci: the clone stage's register copies give no answer (exit 2), listed in signoff/pending"; \
+	  fi
+
+# the whole routed netlist against the rtl in one run, which gives no answer
+.PHONY: equiv-routed-listed
+
+ci-equiv-routed: ci-built
+	@$(call ci_step,routed netlist against the rtl,$(MAKE) equiv-routed-listed)
+
+equiv-routed-listed:
 	@$(MAKE) equiv EQUIV_SCAN=1 EQUIV_MODE=settled EQUIV_NETLIST=$(LAYOUT_DIR)/htf_sector.final.v \
 	  EQUIV_DIR=build/synth/equiv_final EQUIV_WALL_S=1200; status=$$?; \
 	  if [ $$status -ne 0 ]; then \
 	    grep -q '^equiv_routed ' signoff/pending || exit $$status; \
 	    echo "ci: routed netlist equivalence not proved (exit $$status), listed in signoff/pending"; \
 	  fi
-	$(MAKE) equiv-routed equiv-routed-bad
 
 # feed points of the IR-drop analysis, generated from the final layout
 power-sources: $(LAYOUT_DIR)/htf_sector.final.def scripts/power_sources.tcl flow/settings.tcl
