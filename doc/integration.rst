@@ -111,22 +111,26 @@ Power grid.
 Power
 -----
 
-The specification estimates 3 mW for each register file, which overstates the
-2 mW of a stub store. The block has 20 register files (16 accumulator banks
-and 4 stub stores), so 60 mW of the budget is taken by the macros at that
-estimate. The kit's Liberty view of the register file also has clock-pin
-energies (7.6 mW a macro at the workload), which sign-off leaves out in
-favour of the 3 mW estimate.
+The specification estimates 3 mW for each register file. Sign-off takes one
+figure for each macro type, so the stub stores are counted at 3 mW as well,
+above the 2 mW that the specification gives for them. The block has 20
+register files (16 accumulator banks and 4 stub stores), so 60 mW of the
+budget is taken by the macros at that estimate. The kit's Liberty view of the
+register file also has clock-pin energies (about 7.7 mW a macro at the
+workload), which sign-off leaves out in favour of the 3 mW estimate. Both
+figures rest on a fake macro and are estimates.
 
 The power of the whole block is reported by each whole sign-off run, at the
 workload of the testbench (see Verification plan, Stimulus). The run recorded
-in *Power grid rework* reported 85.8 mW, of which 60.1 mW are the register
-files at the 3 mW estimate, at TT.
+in *Closure under the frozen limits* reported 87.7 mW, of which 60.1 mW are the
+register files at the 3 mW estimate, at TT. With the kit view's own power the
+block draws 182.1 mW (record *Power and drop estimates*).
 
 The limit on static IR drop is 3% of the supply on each rail. The same run
-measured 1.58% (11.0 mV) on ``VDD`` and 1.95% (13.6 mV) on ``VSS`` with the
-bump alignment above. A drop at another alignment on the bump array was not
-analysed.
+measured 1.68% (11.7 mV) on ``VDD`` and 1.90% (13.3 mV) on ``VSS`` with the
+bump alignment above. With the kit view's own power the drop is 2.98% on
+``VDD`` and 4.34% on ``VSS``, over the limit at the west stub store of link 2.
+A drop at another alignment on the bump array was not analysed.
 
 Clocks
 ------
@@ -342,7 +346,7 @@ the cell delays of the models by 5% early and late, as a global
 ``set_timing_derate -cell_delay`` like the block's own does, and must not
 derate their checks again. Without that derate the clock-to-output times are
 5% optimistic for both setup and hold, by up to 26 ps at SS on the fitter
-link.
+link in the views of commit e9cca7f.
 
 The bound of 709 ps on the resets ignores clock latency and has no equivalent
 in Liberty. The models give the recovery check at the clear pins of the reset
@@ -361,30 +365,30 @@ longest and the shortest delay from the clock port, each over both clocks. The
 check fails where a figure of a group and clock differs by more than 5 ps or
 has a path on one side only, or where a group has no path.
 ``compare-views-bad`` must see it refuse the slow model given as the fast one.
-These figures, in ps, were measured by ``make compare-views`` on the views of
-commit e9cca7f.
+These figures, in ps, were measured by ``make compare-views`` in the recorded
+``make signoff`` run of commit d07b80f.
 
 =================================  =======  ========  =======  ========  =======
 Ports                              Figure   SS model  SS flat  FF model  FF flat
 =================================  =======  ========  =======  ========  =======
-``stub*``, ``stub_sync``           setup    -14.6     -14.6    -42.6     -42.6
-``stub*``, ``stub_sync``           hold     177.7     177.7    126.2     126.2
-``trk_data``, ``trk_valid``        max      568.2     567.5    353.1     353.1
-``trk_data``, ``trk_valid``        min      390.9     390.9    214.7     214.8
-``s_axi_*`` inputs                 setup    287.5     287.2    163.5     163.2
-``s_axi_*`` inputs                 hold     247.0     246.4    141.1     141.1
-``s_axi_*`` outputs                max      746.5     746.3    394.9     395.0
-``s_axi_*`` outputs                min      410.5     410.8    220.1     220.2
-``scan_in``                        setup    -32.0     -31.9    -40.7     -40.7
-``scan_in``                        hold     175.5     175.5    124.5     124.5
-``scan_out``                       max      519.1     519.4    280.9     280.6
-``scan_out``                       min      383.1     383.2    212.4     212.4
-``scan_en``                        setup    87.2      87.3     67.8      67.8
-``scan_en``                        hold     181.6     181.5    111.9     112.7
-``rst_n``, ``axi_rst_n``           setup    -199.0    -199.0   -123.3    -123.4
+``stub*``, ``stub_sync``           setup    -46.9     -46.9    -56.6     -56.6
+``stub*``, ``stub_sync``           hold     211.0     211.0    132.1     132.1
+``trk_data``, ``trk_valid``        max      597.8     597.0    340.2     339.8
+``trk_data``, ``trk_valid``        min      392.5     392.6    215.3     215.3
+``s_axi_*`` inputs                 setup    351.0     350.4    188.2     188.0
+``s_axi_*`` inputs                 hold     216.7     216.7    127.0     127.0
+``s_axi_*`` outputs                max      599.0     598.1    308.2     308.3
+``s_axi_*`` outputs                min      395.8     396.1    211.4     211.4
+``scan_in``                        setup    -12.3     -12.2    -31.2     -31.1
+``scan_in``                        hold     202.8     202.7    130.0     129.9
+``scan_out``                       max      529.7     528.9    283.3     283.2
+``scan_out``                       min      391.8     392.0    211.8     211.7
+``scan_en``                        setup    69.7      68.8     61.0      60.4
+``scan_en``                        hold     171.6     172.4    116.4     116.3
+``rst_n``, ``axi_rst_n``           setup    -186.7    -186.8   -115.7    -115.6
 =================================  =======  ========  =======  ========  =======
 
-The largest difference is 0.8 ps. The resets have no hold figure, because the
+The largest difference is 0.9 ps. The resets have no hold figure, because the
 constraints drop the removal check.
 
 Mode constraints
@@ -399,10 +403,12 @@ and not to the timing models.
 Status
 ------
 
-The clean rebuild of commit 500008e passed the whole sign-off in both modes at
-every corner (worst setup slack +12.1 ps at SS, worst hold slack +4.9 ps at
-FF), with the static IR drop at 1.58% on ``VDD`` and 1.95% on ``VSS``, and the
-project's own checks passed. The equivalence checks of sign-off pass on the
-routed netlist, and the synthesized netlist is proved equal to the RTL, but
-the equivalence checker gives no answer on the routed netlist, with its scan
-chains and clones, against the RTL.
+The clean rebuild of commit d07b80f passed the whole sign-off in both modes at
+every corner (worst setup slack +23.6 ps at SS, worst hold slack +4.3 ps at
+FF), with the static IR drop at 1.68% on ``VDD`` and 1.90% on ``VSS``, and the
+project's own checks passed (record *Closure under the frozen limits*). The
+equivalence checks of sign-off pass on the routed netlist. The equivalence
+checker proves the synthesized netlist equal to the RTL and every layout stage
+equal to the one before, except the register copies of the clone stage, where
+it gives no answer. Open tools prove those copies and the whole routed netlist
+against the synthesized one.

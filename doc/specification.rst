@@ -460,7 +460,9 @@ the mesh, and M8 (horizontal) lines and M9 (vertical) line bundles form the
 mesh. The block's supply pins are its M9 lines. Each register file is reached
 through M5 straps across its M4 supply strips in a macro grid. The cut pitches
 of the M6 to M7 and M8 to M9 vias (0.078 and 0.114 um) keep the via spacing
-rules.
+rules. The M7 straps are as wide as the M6 straps, so that they are joined by
+the kit's bar vias, and the M7 to M8 cuts stand at 0.156 um, because the DRC
+deck marks every other V6 and V7 cut of the grid.
 
 ======  ==========  ==========  ==========  ==================================
 Layer   Width (um)  Gap (um)    Pitch (um)  Use
@@ -468,7 +470,7 @@ Layer   Width (um)  Gap (um)    Pitch (um)  Use
 M5      0.12        0.072       2.7         core straps, a pair each pitch
 M5      0.12        0.072       1.08        macro grid over each register file
 M6      0.288       0.096       5.4         core straps
-M7      0.544       1.6         10.8        straps from M6 to M8
+M7      0.288       1.6         10.8        straps from M6 to M8
 M8      1.8         1.0         5.6         mesh, VDD and VSS alternating
 M9      1.8         2.1         3.9         five lines under each bump column
 ======  ==========  ==========  ==========  ==================================
@@ -481,8 +483,9 @@ direction. Each edge then lies at most 37.5 um from a bump column and row of
 either rail. VDD has 15 bumps over the block and VSS 12. The M9 bundles lie
 under the bump columns, and for static IR drop each bump is one source point
 on the centre line of the bundle below it. Each register file counts 3 mW,
-which overstates the stub stores' 2 mW. The kit's Liberty view of the register
-file carries clock-pin energies of its own (7.6 mW a macro at the workload),
+which overstates the stub stores' 2 mW, because sign-off takes one figure for
+each macro type. The kit's Liberty view of the register file carries clock-pin
+energies of its own (about 7.7 mW a macro at the workload),
 so sign-off reads a copy without them, made at build time, and adds the 3 mW
 to each instance. The limit is 3% of the supply on each rail. The feed points
 are generated from the final layout by a script, into the sign-off

@@ -18,6 +18,8 @@ first route      80f5280  32        GDS        +4.9      0       +3.8        19 
 clone limit      09e69d9  32        GDS        +7.5      0       +4.4        22 on 19  0    19,073
 power grid       4b4b114  32        GDS        +8.4      0       +4.8        22 on 17  0    19,128
 clone repair     500008e  32        GDS        +5.7      0       +5.0        15 on 20  0    19,199
+8 threads        e9cca7f  32        GDS        +5.7      0       +5.0        23 on 23  0    19,259
+closure          d07b80f  32        GDS        +16.6     0       +4.8        29 on 28  0    19,221
 ===============  =======  ========  =========  ========  ======  ==========  ========  ===  ========
 
 Detailed routing left no violation after any of the routed runs.
@@ -28,5 +30,11 @@ Records:
 * ``first_route.rst``: the first run to GDS at 32 columns.
 * ``clone_limit.rst``: the clone check's failure after routing and its fix.
 * ``first_signoff.rst``: the first whole sign-off run.
-* ``power_grid.rst``: the IR-drop miss, its causes, the new grid and the
-  recorded sign-off pass.
+* ``power_grid.rst``: the IR-drop miss, its causes, the new grid, the
+  DRC markers in the stock classes and the narrower M7 straps.
+* ``scan_capture.rst``: the capture cycle timed in the shift mode.
+* ``equiv_steps.rst``: the equivalence checker along the layout stages.
+* ``closure.rst``: the recorded sign-off pass under the frozen limits.
+* ``stage_report.rst``: the share of the period of each arithmetic stage.
+* ``clone_record.rst``: the cloned registers, their sinks and their proofs.
+* ``power_estimate.rst``: power and drop at the kit view's own power.

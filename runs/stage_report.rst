@@ -13,23 +13,16 @@ Run
 ---
 
 The figures come from the routed database ``build/layout/11_eco.odb`` of the
-current build, at commit ``e9cca7f`` with ``scripts/stage_report.tcl`` as
-changed below (not yet committed when it ran). The script ran as the rule
-``make stage-report STAGE_DB=11_eco CLOCK_TREE_BUILT=1`` runs it, on 4
-threads, with ``STAGE_REPORT_DIR=build/records/stage_report``
-so that its report and log went to a folder of their own. The layout tool ran
-the script with this environment:
-
-::
-
-  LAYOUT_DIR=build/layout STAGE_DB=11_eco CLOCK_TREE_BUILT=1 THREADS=4
-  SDC_FILE=constraints/htf_sector.func.sdc STAGE_REPORT_DIR=build/records/stage_report
+build of commit d07b80f, the layout of the recorded sign-off (record *Closure
+under the frozen limits*), by ``make stage-report STAGE_DB=11_eco
+CLOCK_TREE_BUILT=1``, which runs ``scripts/stage_report.tcl`` in the layout
+tool at the layout's 8 threads.
 
 It read the SS Liberty files of the LVT, RVT and SLVT cells and the register
 file's one view, the functional constraints with propagated clocks, and
 parasitics extracted from the routed wires with the platform's
 ``rcx_patterns.rules``, written to SPEF and read back. The report checks that
-every driver on each reported path has extracted parasitics (222 drivers in
+every driver on each reported path has extracted parasitics (223 drivers in
 the design have none, none of them on a reported path). It ended with
 ``stage report passed``.
 
@@ -39,76 +32,72 @@ Results
 =======  ==========  ===========  ===================  ================
 Stage    Units       Worst share  Worst unit (slack)   Range over units
 =======  ==========  ===========  ===================  ================
-``t1_``  4 links     97.9%        link 3 (14.8 ps)     95.6% to 97.9%
-``t2_``  4 links     97.7%        link 1 (16.5 ps)     95.4% to 97.7%
-``c1_``  32 columns  98.2%        column 20 (12.9 ps)  90.5% to 98.2%
+``t1_``  4 links     97.4%        link 1 (18.6 ps)     96.5% to 97.4%
+``t2_``  4 links     96.2%        link 2 (26.6 ps)     93.8% to 96.2%
+``c1_``  32 columns  97.0%        column 5 (21.5 ps)   90.6% to 97.0%
 =======  ==========  ===========  ===================  ================
 
 Every stage of every link and column is within the limit. The arrival is the
 data arrival at the endpoint, counted from the clock edge at the source, so it
 holds the launch clock's insertion delay (about 300 ps) and is larger than
 the period. The share is taken from the slack as the specification defines it.
-The full report follows as it was written (``build/records/stage_report/stage_report.txt``):
+The full report follows as it was written (``build/layout/stage_report.txt``):
 
 ::
 
   Stage report of 11_eco, written by scripts/stage_report.tcl
 
-  Libraries at SS (0.63 V, 100 C), the register file at its typical view; parasitics extracted from the routed wires (rcx_patterns.rules, 222 drivers without parasitics); clocks propagated; limits 55% to 100% of the period.
+  Libraries at SS (0.63 V, 100 C), the register file at its typical view; parasitics extracted from the routed wires (rcx_patterns.rules, 223 drivers without parasitics); clocks propagated; limits 55% to 100% of the period.
 
   ===== ========== ========= ============================================================ ==================================================== ========== ========= ========= ======= ======= =======
   stage unit       registers startpoint                                                   endpoint                                             arrival_ps  slack_ps period_ps   share regfile verdict
   ===== ========== ========= ============================================================ ==================================================== ========== ========= ========= ======= ======= =======
-  t1_   link 0            92 g_link[0].u_link_in.port_data[11]$_DFF_P_/QN                 g_link[0].u_transform.t1_r205[8]$_DFF_P_/D                960.3      15.9     709.0   97.8%      no    pass
-  t1_   link 1            92 g_link[1].u_link_in.port_data[10]$_DFF_P_/QN                 g_link[1].u_transform.t1_r205[7]$_DFF_P_/D                933.2      31.4     709.0   95.6%      no    pass
-  t1_   link 2            92 g_link[2].u_link_in.port_data[9]$_DFF_P_/QN                  g_link[2].u_transform.t1_r205[7]$_DFF_P_/D                956.1      19.8     709.0   97.2%      no    pass
-  t1_   link 3            92 g_link[3].u_link_in.port_data[11]$_DFF_P_/QN                 g_link[3].u_transform.t1_r205[7]$_DFF_P_/D                948.7      14.8     709.0   97.9%      no    pass
-  t2_   link 0           131 g_link[0].u_transform.t1_bend_partial[17]$_DFF_P_/QN         g_link[0].u_transform.t2_first[2]$_DFF_P_/D               954.3      26.5     709.0   96.3%      no    pass
-  t2_   link 1           133 g_link[1].u_transform.t1_bend_partial[28]$_DFF_P_/QN         g_link[1].u_transform.t2_first[4]$_DFF_P_/D               988.6      16.5     709.0   97.7%      no    pass
-  t2_   link 2           134 g_link[2].u_transform.t1_bend_partial[16]$_DFF_P_/QN         g_link[2].u_transform.t2_first[3]$_DFF_P_/D               957.3      32.5     709.0   95.4%      no    pass
-  t2_   link 3           137 g_link[3].u_transform.t1_bend_partial[23]$_DFF_P_/QN         g_link[3].u_transform.t2_first[2]$_DFF_P_/D               976.4      27.0     709.0   96.2%      no    pass
-  c1_   column 0          96 g_link[2].u_transform.t2_step[1]$_DFF_P_/QN                  g_column[0].u_column.c1_hi_valid[2]$_SDFF_PP0_/D          936.4      36.4     709.0   94.9%      no    pass
-  c1_   column 1          96 g_link[3].u_transform.t2_step[0]$_DFF_P_/QN                  g_column[1].u_column.c1_lo_valid[3]$_SDFF_PP0_/D          944.5      31.2     709.0   95.6%      no    pass
-  c1_   column 2          96 g_link[2].u_transform.t2_step[2]$_DFF_P_/QN                  g_column[2].u_column.c1_row_lo[14]$_DFF_P_/D              940.6      33.9     709.0   95.2%      no    pass
-  c1_   column 3          96 g_link[1].u_transform.t2_step[3]$_DFF_P_/QN                  g_column[3].u_column.c1_row_hi[6]$_DFF_P_/D               926.7      33.3     709.0   95.3%      no    pass
-  c1_   column 4          96 g_link[1].u_transform.t2_step[8]$_DFF_P_/QN                  g_column[4].u_column.c1_hi_valid[1]$_SDFF_PP0_/D          958.5      14.6     709.0   97.9%      no    pass
-  c1_   column 5          96 g_link[1].u_transform.t2_step[8]$_DFF_P_/QN                  g_column[5].u_column.c1_row_hi[9]$_DFF_P_/D               944.0      15.5     709.0   97.8%      no    pass
-  c1_   column 6          96 g_link[1].u_transform.t2_step[3]$_DFF_P_/QN                  g_column[6].u_column.c1_lo_valid[1]$_SDFF_PP0_/D          932.7      38.8     709.0   94.5%      no    pass
-  c1_   column 7          96 g_link[3].u_transform.t2_phi[7]$_DFF_P_/QN                   g_column[7].u_column.c1_hi_valid[3]$_SDFF_PP0_/D          926.8      35.6     709.0   95.0%      no    pass
-  c1_   column 8          96 g_link[1].u_transform.t2_step[3]$_DFF_P_/QN                  g_column[8].u_column.c1_hi_valid[1]$_SDFF_PP0_/D          946.2      15.9     709.0   97.8%      no    pass
-  c1_   column 9          96 g_link[3].u_transform.t2_step[8]$_DFF_P__clone1/QN           g_column[9].u_column.c1_row_lo[17]$_DFF_P_/D              933.2      23.0     709.0   96.8%      no    pass
-  c1_   column 10         96 g_link[1].u_transform.t2_step[6]$_DFF_P_/QN                  g_column[10].u_column.c1_hi_valid[1]$_SDFF_PP0_/D         951.5      17.5     709.0   97.5%      no    pass
-  c1_   column 11         96 g_link[1].u_transform.t2_step[6]$_DFF_P_/QN                  g_column[11].u_column.c1_lo_valid[1]$_SDFF_PP0_/D         941.2      27.8     709.0   96.1%      no    pass
-  c1_   column 12         96 g_link[2].u_transform.t2_step[9]$_DFF_P_/QN                  g_column[12].u_column.c1_hi_valid[2]$_SDFF_PP0_/D         945.2      24.1     709.0   96.6%      no    pass
-  c1_   column 13         96 g_link[2].u_transform.t2_step[9]$_DFF_P_/QN                  g_column[13].u_column.c1_lo_valid[2]$_SDFF_PP0_/D         948.1      21.2     709.0   97.0%      no    pass
-  c1_   column 14         96 g_link[1].u_transform.t2_phi[2]$_DFF_P_/QN                   g_column[14].u_column.c1_hi_valid[1]$_SDFF_PP0_/D         937.0      31.4     709.0   95.6%      no    pass
-  c1_   column 15         96 g_link[1].u_transform.t2_phi[2]$_DFF_P_/QN                   g_column[15].u_column.c1_hi_valid[1]$_SDFF_PP0_/D         939.4      30.7     709.0   95.7%      no    pass
-  c1_   column 16         96 g_link[0].u_transform.t2_phi[14]$_DFF_P__clone1/QN           g_column[16].u_column.c1_row_lo[4]$_DFF_P_/D              884.2      67.6     709.0   90.5%      no    pass
-  c1_   column 17         96 g_link[1].u_transform.t2_phi[0]$_DFF_P_/QN                   g_column[17].u_column.c1_hi_valid[1]$_SDFF_PP0_/D         915.8      42.1     709.0   94.1%      no    pass
-  c1_   column 18         96 g_link[2].u_transform.t2_step[2]$_DFF_P_/QN                  g_column[18].u_column.c1_hi_valid[2]$_SDFF_PP0_/D         932.3      31.5     709.0   95.6%      no    pass
-  c1_   column 19         96 g_link[2].u_transform.t2_step[2]$_DFF_P_/QN                  g_column[19].u_column.c1_hi_valid[2]$_SDFF_PP0_/D         934.5      36.3     709.0   94.9%      no    pass
-  c1_   column 20         96 g_link[3].u_transform.t2_phi[10]$_DFF_P_/QN                  g_column[20].u_column.c1_row_hi[19]$_DFF_P_/D             940.8      12.9     709.0   98.2%      no    pass
-  c1_   column 21         96 g_link[3].u_transform.t2_phi[10]$_DFF_P_/QN                  g_column[21].u_column.c1_hi_valid[3]$_SDFF_PP0_/D         940.3      21.4     709.0   97.0%      no    pass
-  c1_   column 22         96 g_link[2].u_transform.t2_step[3]$_DFF_P_/QN                  g_column[22].u_column.c1_row_hi[13]$_DFF_P_/D             939.5      20.4     709.0   97.1%      no    pass
-  c1_   column 23         96 g_link[1].u_transform.t2_step[3]$_DFF_P_/QN                  g_column[23].u_column.c1_row_lo[9]$_DFF_P_/D              917.7      40.0     709.0   94.4%      no    pass
-  c1_   column 24         96 g_link[2].u_transform.t2_step[1]$_DFF_P_/QN                  g_column[24].u_column.c1_lo_valid[2]$_SDFF_PP0_/D         929.8      37.1     709.0   94.8%      no    pass
-  c1_   column 25         96 g_link[2].u_transform.t2_step[1]$_DFF_P_/QN                  g_column[25].u_column.c1_lo_valid[2]$_SDFF_PP0_/D         930.2      35.2     709.0   95.0%      no    pass
-  c1_   column 26         96 g_link[1].u_transform.t2_step[2]$_DFF_P__clone1/QN           g_column[26].u_column.c1_hi_valid[1]$_SDFF_PP0_/D         934.7      30.9     709.0   95.6%      no    pass
-  c1_   column 27         96 g_link[1].u_transform.t2_step[2]$_DFF_P__clone1/QN           g_column[27].u_column.c1_row_hi[8]$_DFF_P_/D              934.4      36.1     709.0   94.9%      no    pass
-  c1_   column 28         96 g_link[1].u_transform.t2_step[5]$_DFF_P__clone1/QN           g_column[28].u_column.c1_row_lo[9]$_DFF_P_/D              928.4      31.2     709.0   95.6%      no    pass
-  c1_   column 29         96 g_link[2].u_transform.t2_step[5]$_DFF_P__clone1/QN           g_column[29].u_column.c1_hi_valid[2]$_SDFF_PP0_/D         952.3      17.8     709.0   97.5%      no    pass
-  c1_   column 30         96 g_link[2].u_transform.t2_step[5]$_DFF_P__clone1/QN           g_column[30].u_column.c1_lo_valid[2]$_SDFF_PP0_/D         952.1      19.2     709.0   97.3%      no    pass
-  c1_   column 31         96 g_link[2].u_transform.t2_phi[7]$_DFF_P_/QN                   g_column[31].u_column.c1_lo_valid[2]$_SDFF_PP0_/D         938.3      26.6     709.0   96.2%      no    pass
+  t1_   link 0            92 g_link[0].u_link_in.port_data[9]$_DFF_P_/QN                  g_link[0].u_transform.t1_r205[6]$_DFF_P_/D                937.1      23.6     709.0   96.7%      no    pass
+  t1_   link 1            92 g_link[1].u_link_in.port_data[13]$_DFF_P_/QN                 g_link[1].u_transform.t1_r205[8]$_DFF_P_/D                942.6      18.6     709.0   97.4%      no    pass
+  t1_   link 2            92 g_link[2].u_link_in.port_data[11]$_DFF_P_/QN                 g_link[2].u_transform.t1_r205[8]$_DFF_P_/D                939.5      25.2     709.0   96.5%      no    pass
+  t1_   link 3            92 g_link[3].u_link_in.port_data[11]$_DFF_P_/QN                 g_link[3].u_transform.t1_r205[6]$_DFF_P_/D                923.9      24.0     709.0   96.6%      no    pass
+  t2_   link 0           131 g_link[0].u_transform.t1_bend_partial[17]$_DFF_P_/QN         g_link[0].u_transform.t2_first[0]$_DFF_P_/D               946.7      36.8     709.0   94.8%      no    pass
+  t2_   link 1           133 g_link[1].u_transform.t1_bend_partial[16]$_DFF_P_/QN         g_link[1].u_transform.t2_last[0]$_DFF_P_/D                938.0      43.9     709.0   93.8%      no    pass
+  t2_   link 2           134 g_link[2].u_transform.t1_bend_partial[18]$_DFF_P_/QN         g_link[2].u_transform.t2_last[4]$_DFF_P_/D                973.7      26.6     709.0   96.2%      no    pass
+  t2_   link 3           137 g_link[3].u_transform.t1_bend_partial[23]$_DFF_P_/QN         g_link[3].u_transform.t2_last[1]$_DFF_P_/D                943.0      34.7     709.0   95.1%      no    pass
+  c1_   column 0          96 g_link[2].u_transform.t2_step[0]$_DFF_P_/QN                  g_column[0].u_column.c1_lo_valid[2]$_SDFF_PP0_/D          933.0      42.0     709.0   94.1%      no    pass
+  c1_   column 1          96 g_link[2].u_transform.t2_step[3]$_DFF_P__clone1/QN           g_column[1].u_column.c1_hi_valid[2]$_SDFF_PP0_/D          938.2      37.9     709.0   94.7%      no    pass
+  c1_   column 2          96 g_link[2].u_transform.t2_step[3]$_DFF_P__clone1/QN           g_column[2].u_column.c1_lo_valid[2]$_SDFF_PP0_/D          944.7      34.4     709.0   95.1%      no    pass
+  c1_   column 3          96 g_link[1].u_transform.t2_step[3]$_DFF_P_/QN                  g_column[3].u_column.c1_row_lo[9]$_DFF_P_/D               933.7      36.2     709.0   94.9%      no    pass
+  c1_   column 4          96 g_link[1].u_transform.t2_phi[3]$_DFF_P_/QN                   g_column[4].u_column.c1_row_hi[9]$_DFF_P_/D               941.7      23.1     709.0   96.7%      no    pass
+  c1_   column 5          96 g_link[1].u_transform.t2_phi[3]$_DFF_P_/QN                   g_column[5].u_column.c1_row_lo[9]$_DFF_P_/D               947.8      21.5     709.0   97.0%      no    pass
+  c1_   column 6          96 g_link[0].u_transform.t2_phi[4]$_DFF_P_/QN                   g_column[6].u_column.c1_hi_valid[0]$_SDFF_PP0_/D          938.6      23.9     709.0   96.6%      no    pass
+  c1_   column 7          96 g_link[0].u_transform.t2_step[4]$_DFF_P__clone1/QN           g_column[7].u_column.c1_hi_valid[0]$_SDFF_PP0_/D          924.8      35.5     709.0   95.0%      no    pass
+  c1_   column 8          96 g_link[2].u_transform.t2_step[3]$_DFF_P__clone1/QN           g_column[8].u_column.c1_hi_valid[2]$_SDFF_PP0_/D          927.2      37.4     709.0   94.7%      no    pass
+  c1_   column 9          96 g_link[0].u_transform.t2_step[4]$_DFF_P__clone1/QN           g_column[9].u_column.c1_hi_valid[0]$_SDFF_PP0_/D          927.2      37.2     709.0   94.8%      no    pass
+  c1_   column 10         96 g_link[0].u_transform.t2_phi[4]$_DFF_P_/QN                   g_column[10].u_column.c1_hi_valid[0]$_SDFF_PP0_/D         933.3      27.8     709.0   96.1%      no    pass
+  c1_   column 11         96 g_link[0].u_transform.t2_phi[5]$_DFF_P__clone1/QN            g_column[11].u_column.c1_hi_valid[0]$_SDFF_PP0_/D         920.1      42.1     709.0   94.1%      no    pass
+  c1_   column 12         96 g_link[1].u_transform.t2_step[4]$_DFF_P__clone1/QN           g_column[12].u_column.c1_hi_valid[1]$_SDFF_PP0_/D         919.1      49.5     709.0   93.0%      no    pass
+  c1_   column 13         96 g_link[1].u_transform.t2_step[4]$_DFF_P__clone1/QN           g_column[13].u_column.c1_lo_valid[1]$_SDFF_PP0_/D         918.5      46.7     709.0   93.4%      no    pass
+  c1_   column 14         96 g_link[0].u_transform.t2_phi[0]$_DFF_P_/QN                   g_column[14].u_column.c1_lo_valid[0]$_SDFF_PP0_/D         913.5      49.6     709.0   93.0%      no    pass
+  c1_   column 15         96 g_link[3].u_transform.t2_phi[5]$_DFF_P_/QN                   g_column[15].u_column.c1_hi_valid[3]$_SDFF_PP0_/D         918.8      57.2     709.0   91.9%      no    pass
+  c1_   column 16         96 g_link[0].u_transform.t2_phi[0]$_DFF_P_/QN                   g_column[16].u_column.c1_row_lo[4]$_DFF_P_/D              884.8      67.0     709.0   90.6%      no    pass
+  c1_   column 17         96 g_link[1].u_transform.t2_step[1]$_DFF_P__clone1/QN           g_column[17].u_column.c1_hi_valid[1]$_SDFF_PP0_/D         912.6      52.6     709.0   92.6%      no    pass
+  c1_   column 18         96 g_link[0].u_transform.t2_step[3]$_DFF_P__clone1/QN           g_column[18].u_column.c1_lo_valid[0]$_SDFF_PP0_/D         904.6      55.9     709.0   92.1%      no    pass
+  c1_   column 19         96 g_link[1].u_transform.t2_step[8]$_DFF_P_/QN                  g_column[19].u_column.c1_row_hi[6]$_DFF_P_/D              896.2      50.9     709.0   92.8%      no    pass
+  c1_   column 20         96 g_link[3].u_transform.t2_phi[10]$_DFF_P_/QN                  g_column[20].u_column.c1_row_hi[19]$_DFF_P_/D             902.7      47.9     709.0   93.2%      no    pass
+  c1_   column 21         96 g_link[0].u_transform.t2_phi[5]$_DFF_P__clone1/QN            g_column[21].u_column.c1_lo_valid[0]$_SDFF_PP0_/D         922.0      41.9     709.0   94.1%      no    pass
+  c1_   column 22         96 g_link[1].u_transform.t2_phi[6]$_DFF_P__clone1/QN            g_column[22].u_column.c1_lo_valid[1]$_SDFF_PP0_/D         925.5      42.6     709.0   94.0%      no    pass
+  c1_   column 23         96 g_link[0].u_transform.t2_phi[0]$_DFF_P_/QN                   g_column[23].u_column.c1_lo_valid[0]$_SDFF_PP0_/D         914.5      48.0     709.0   93.2%      no    pass
+  c1_   column 24         96 g_link[1].u_transform.t2_step[1]$_DFF_P__clone1/QN           g_column[24].u_column.c1_row_hi[8]$_DFF_P_/D              916.0      36.9     709.0   94.8%      no    pass
+  c1_   column 25         96 g_link[0].u_transform.t2_phi[4]$_DFF_P_/QN                   g_column[25].u_column.c1_hi_valid[0]$_SDFF_PP0_/D         922.8      42.0     709.0   94.1%      no    pass
+  c1_   column 26         96 g_link[0].u_transform.t2_phi[4]$_DFF_P_/QN                   g_column[26].u_column.c1_row_lo[4]$_DFF_P_/D              912.4      39.1     709.0   94.5%      no    pass
+  c1_   column 27         96 g_link[0].u_transform.t2_step[4]$_DFF_P__clone1/QN           g_column[27].u_column.c1_row_lo[4]$_DFF_P_/D              903.3      42.9     709.0   93.9%      no    pass
+  c1_   column 28         96 g_link[1].u_transform.t2_phi[5]$_DFF_P_/QN                   g_column[28].u_column.c1_row_hi[9]$_DFF_P_/D              909.3      47.2     709.0   93.3%      no    pass
+  c1_   column 29         96 g_link[2].u_transform.t2_phi[7]$_DFF_P__clone1/QN            g_column[29].u_column.c1_lo_valid[2]$_SDFF_PP0_/D         924.8      40.9     709.0   94.2%      no    pass
+  c1_   column 30         96 g_link[2].u_transform.t2_step[7]$_DFF_P_/QN                  g_column[30].u_column.c1_row_lo[13]$_DFF_P_/D             924.4      36.4     709.0   94.9%      no    pass
+  c1_   column 31         96 g_link[2].u_transform.t2_step[7]$_DFF_P_/QN                  g_column[31].u_column.c1_lo_valid[2]$_SDFF_PP0_/D         930.8      32.6     709.0   95.4%      no    pass
   ===== ========== ========= ============================================================ ==================================================== ========== ========= ========= ======= ======= =======
 
   t1_: 0 register-file output pins among the startpoints of its paths
   t2_: 0 register-file output pins among the startpoints of its paths
   c1_: 0 register-file output pins among the startpoints of its paths
   regfile: start where the worst path starts at a register file, load where a register-file pin loads a net on it, no where it does neither
-
-The ``t1_`` paths start at the link units' port registers, the ``t2_`` paths
-at the ``t1_`` partial products, and the ``c1_`` paths at the broadcast
-registers ``t2_`` or their clones.
 
 Register files
 --------------
@@ -128,7 +117,7 @@ extracted parasitics, but through the layout tool's own option for handing the
 extraction to the timer, which OpenROAD lacks. It gave one line for each
 stage, the worst over all links or columns, and a stage whose registers had
 no timed path stopped it with a Tcl error instead of a finding. Run on the same
-database, it gave the same worst slacks as the new script:
+database (commit e9cca7f), it gave the same worst slacks as the new script:
 
 =======  =====================  ==========================
 Stage    Script of ``e9cca7f``  Changed script, worst unit
@@ -161,5 +150,6 @@ and a ``c1_`` register with a floating data input, and a column without a
   FAIL c1_, column 0: no timed path into its 1 registers
   FAIL c1_, column 1: no registers
 
-The bad case was built in ``build/records/stage_bad`` and is not in the
-repository, so CI does not repeat it.
+The bad case is ``tests/cases/stage_bad.def`` with its constraints, and
+``make stage-report-bad`` runs it among the own checks, in CI and in
+``make signoff``.
