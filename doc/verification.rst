@@ -269,4 +269,6 @@ Not yet checked
 * The event number is not taken past 65535, so its wrap is not seen.
 * Test mode, scan shift and ``scan_out`` are outside the testbench.
 * The sync in the phase of an AXI reset named above is not tested.
-* The testbench has not yet been run on the synthesized or the routed netlist.
+* The testbench runs on the synthesized and the routed netlist only in
+  sign-off's gate simulation, without cell delays. No run with back-annotated
+  delays was made.
