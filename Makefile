@@ -318,8 +318,9 @@ $(MACRO_POWER_LIB): scripts/macro_power_view.py
 	$(PYTHON) scripts/macro_power_view.py $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $@
 
 # continuous integration in branches side by side: the testbench, mutants and coverage
-# in sign-off, and the flow to GDS followed by three branches that read the layout
-# (sign-off's early and layout checks, the own checks, the equivalence proofs)
+# in sign-off, and the flow to GDS followed by the branches that read the layout
+# (sign-off's early checks, its layout checks, the own checks, the equivalence proofs
+# and the checker's attempt on the whole routed netlist)
 CI_SIGNOFF := signoff run signoff/htf_sector.toml
 CI_FINAL_DB := $(LAYOUT_DIR)/11_eco.odb
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
@@ -330,11 +331,11 @@ CI_TIMES := build/ci_times.txt
 ci_step = start=$$(date +%s); $(2); status=$$?; \
   echo "ci step $(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(CI_TIMES); exit $$status
 
-.PHONY: ci ci-built ci-function ci-layout ci-checks
+.PHONY: ci ci-built ci-function ci-early ci-layout ci-checks
 
 ci:
 	@mkdir -p build && rm -f $(CI_TIMES)
-	@$(call ci_step,all,$(MAKE) -j 5 --output-sync=target ci-function ci-layout ci-checks ci-equiv ci-equiv-routed)
+	@$(call ci_step,all,$(MAKE) -j 6 --output-sync=target ci-function ci-early ci-layout ci-checks ci-equiv ci-equiv-routed)
 	@echo "ci: all steps passed"
 
 ci-built: $(MACRO_POWER_LIB)
@@ -343,8 +344,10 @@ ci-built: $(MACRO_POWER_LIB)
 ci-function: $(MACRO_POWER_LIB)
 	@$(call ci_step,function,$(CI_SIGNOFF) --only $(CI_FUNCTION_CHECKS) -j 4 --out build/signoff_function)
 
-ci-layout: ci-built
+ci-early: ci-built
 	@$(call ci_step,early sign-off,$(CI_SIGNOFF) --early $(LAYOUT_DIR)/htf_sector.placed.def --out build/signoff_early)
+
+ci-layout: ci-built
 	@$(call ci_step,layout sign-off,$(CI_SIGNOFF) --only $(CI_LAYOUT_CHECKS) -j 4 --out build/signoff_layout)
 
 ci-checks: ci-built
