@@ -412,3 +412,7 @@ checker proves the synthesized netlist equal to the RTL and every layout stage
 equal to the one before, except the register copies of the clone stage, where
 it gives no answer. Open tools prove those copies and the whole routed netlist
 against the synthesized one.
+
+Release 1.0 is commit 42628ab, whose layout is the same as that of commit
+d07b80f. Its release run passed the whole sign-off with the release bars
+(``SIGNOFF PASS``) and the project's own checks (record *Release 1.0*).

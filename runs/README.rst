@@ -20,6 +20,7 @@ power grid       4b4b114  32        GDS        +8.4      0       +4.8        22 
 clone repair     500008e  32        GDS        +5.7      0       +5.0        15 on 20  0    19,199
 8 threads        e9cca7f  32        GDS        +5.7      0       +5.0        23 on 23  0    19,259
 closure          d07b80f  32        GDS        +16.6     0       +4.8        29 on 28  0    19,221
+release 1.0      42628ab  32        GDS        +16.6     0       +4.8        29 on 28  0    19,221
 ===============  =======  ========  =========  ========  ======  ==========  ========  ===  ========
 
 Detailed routing left no violation after any of the routed runs.
@@ -35,6 +36,7 @@ Records:
 * ``scan_capture.rst``: the capture cycle timed in the shift mode.
 * ``equiv_steps.rst``: the equivalence checker along the layout stages.
 * ``closure.rst``: the recorded sign-off pass under the frozen limits.
+* ``release.rst``: the release run of release 1.0.
 * ``stage_report.rst``: the share of the period of each arithmetic stage.
 * ``clone_record.rst``: the cloned registers, their sinks and their proofs.
 * ``power_estimate.rst``: power and drop at the kit view's own power.
