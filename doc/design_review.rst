@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Each finding below was shown with a
 failing case, and the plan was changed before the RTL was written. A second
 set of cases (S1 to S3) came from a later reading of the plan and the
-requirements. The last column names the test or run that covers the finding,
+requirements, and S4 to S6 from the sign-off runs of the routed block, where
+the layout or the constraints changed in place of the plan. The last column names the test or run that covers the finding,
 from the verification plan (*Verification plan*) or the layout flow.
 
 Findings
@@ -167,3 +168,22 @@ Findings
        quarter bump pitch from the bump array, so each rail has 12 or more
        bumps and a column within 37.5 um of every edge.
      - Static IR drop of the whole sign-off run on the routed design.
+   * - S5
+     - The shift mode held ``scan_en`` at 1, so the scan-enable pins of the
+       flops and the register-file enables went untimed with ``test_mode``
+       high, and a hold miss in the capture cycle of a test could pass.
+     - medium
+     - The shift mode leaves ``scan_en`` free and times the shift and the
+       capture at 100 MHz. No layout change was needed.
+     - Hold at FF and setup at SS of the shift mode in the whole sign-off
+       run, over 44,090 endpoints in place of 30,216.
+   * - S6
+     - The markers in the DRC rules that stock blocks also break doubled
+       with the new grid, most of them on the V6 and V7 arrays, which a
+       stock grid does not have.
+     - low
+     - The M7 straps are as wide as the M6 straps, so that they take the
+       kit's bar vias, and the M7 to M8 cuts are sparser. The markers fell
+       from 84,955 to 52,448 with the drop still under 3%.
+     - The stock-class marker count and the static drop of the whole
+       sign-off run.
