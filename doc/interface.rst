@@ -9,6 +9,12 @@ slave holds the configuration and the overflow counters. This document gives
 everything that can be seen at the ports and registers. Timing inside the block
 is in the specification.
 
+The document describes release 1.1. Release 1.1 adds the ``LINK_ENABLE``
+register, with which the control system can have the block ignore a link whose
+stubs are not to be trusted. Everything else is as in release 1.0, and with
+``LINK_ENABLE`` at its reset value the block behaves as release 1.0 does. In
+release 1.0 the register's address answers SLVERR like any unused address.
+
 Cycles are counted on ``clk``. Cycle *n* ends with rising edge *n* of ``clk``,
 and a value presented in cycle *n* is sampled at edge *n*. ``axi_clk`` is
 ``clk`` divided by two, and each of its rising edges coincides with a rising
@@ -187,9 +193,18 @@ accepted one.
   one each in that link's ``STUB_OVERFLOW`` counter, and set the link's flag
   in the event's trailer.
 * A stub presented while no event is open (after reset, before the first
-  accepted sync) is dropped and counts one in that link's ``STUB_OVERFLOW``.
-* Each event uses the configuration registers as they stand when its sync is
-  accepted: the values written by every AXI write whose handshake completed at
+  accepted sync) is dropped and counts one in that link's ``STUB_OVERFLOW``,
+  whatever ``LINK_ENABLE`` holds.
+* In release 1.1, a stub on a link that is disabled for its event (its bit in
+  the event's ``LINK_ENABLE`` is 0) is ignored. It takes no stub index, votes
+  into no cell, is not written to the link's stub store and is not counted in
+  ``STUB_OVERFLOW``, and the link's overflow flag in the event's trailer stays
+  clear. Stub indices on the link count only the stubs that are not ignored.
+  An event with every link disabled is read out like any other, and its
+  trailer is sent.
+* Each event uses the configuration registers (``THRESHOLD``,
+  ``BEND_SCALE``, ``BEND_TOL`` and ``LINK_ENABLE``) as they stand when its sync
+  is accepted: the values written by every AXI write whose handshake completed at
   an ``axi_clk`` edge at or before the edge at which the sync was sampled.
   Writes after that affect the next accepted event only. The event keeps these
   values from its first stub to its trailer.
@@ -318,6 +333,7 @@ Offset           Name                   Access  Reset          Content
 0x000            ``ID``                 R       0x48544601     block identifier
 0x004            ``PARAMS``             R       see content    7:0 ``NUM_COLUMNS``, 15:8 ``NUM_BANKS``, 31:16 zero
 0x010            ``THRESHOLD``          RW      4              2:0 layers needed for a candidate
+0x014            ``LINK_ENABLE``        RW      0xF            3:0 bit i enables link i (release 1.1)
 0x020 + 4L       ``BEND_SCALE``\ L      RW      see below      9:0 bend scale of layer L (L from 0 to 5)
 0x040 + 4L       ``BEND_TOL``\ L        RW      see below      2:0 window half-width of layer L, in columns
 0x100 + 4k       ``DROP_COUNT``\ k      RC      0              15:0 requests dropped by bank k (k below ``NUM_BANKS``)
@@ -331,6 +347,7 @@ Unused bits read as zero and are ignored on write.
 * A write to ``ID`` or ``PARAMS`` answers SLVERR.
 * A write to ``THRESHOLD`` whose data (all 32 bits) is not 4, 5 or 6 answers
   SLVERR and leaves the register unchanged.
+* ``LINK_ENABLE`` takes bits 3:0 of the data. Any data is accepted.
 * ``BEND_SCALE`` and ``BEND_TOL`` take bits 9:0 and 2:0 of the data. Their
   reset values are:
 
@@ -357,6 +374,29 @@ Unused bits read as zero and are ignored on write.
   answers SLVERR, and the write changes nothing. The configuration registers
   stay accessible.
 * Any other address answers SLVERR, for reads and writes.
+
+Register timing
+---------------
+
+A write handshake at ``axi_clk`` edge ``w`` changes a register at that edge,
+and a read handshake at or after the next edge returns the new value. The
+core takes the value as below, where ``s`` is the ``clk`` edge at which a sync
+is sampled.
+
+================================  ===================================================================
+Register                          Taken by the core
+================================  ===================================================================
+``THRESHOLD``                     by every event whose sync is accepted with ``w`` at or before ``s``
+``BEND_SCALE``, ``BEND_TOL``      as ``THRESHOLD``
+``LINK_ENABLE`` (release 1.1)     as ``THRESHOLD``
+counters (RC), a clear            at the ``clk`` edge one ``clk`` cycle after ``w``
+counters (RC), a read             the value after the ``clk`` edge one ``clk`` cycle before ``w``
+================================  ===================================================================
+
+A write at the edge at which a sync is sampled therefore counts for the event
+of that sync, and a write one ``axi_clk`` edge later counts for the next
+event. A sync sampled at a ``clk`` edge between two ``axi_clk`` edges takes
+the writes up to the ``axi_clk`` edge before it.
 
 Counting points
 ---------------
@@ -395,8 +435,8 @@ affected, except that counter accesses answer SLVERR until the third rising
 ``axi_clk`` edge after ``rst_n`` rises.
 
 A reset of the AXI side alone abandons the transfer in progress without a
-response, returns ``THRESHOLD``, ``BEND_SCALE`` and ``BEND_TOL`` to their
-reset values, and leaves the core running. An event accepted while the AXI
+response, returns ``THRESHOLD``, ``BEND_SCALE``, ``BEND_TOL`` and
+``LINK_ENABLE`` to their reset values, and leaves the core running. An event accepted while the AXI
 side is in reset takes the reset values. The counters are not affected, and
 no counter is cleared by an AXI reset. Because the AXI side resets
 synchronously, ``s_axi_bvalid`` and ``s_axi_rvalid`` fall, and the
