@@ -87,15 +87,48 @@ $(addprefix equiv-step-,$(EQUIV_STEPS) $(EQUIV_STEPS_SPLIT)): equiv-step-%: $$(E
   $$(EQUIV_STEP_NET_$$*) $(EQUIV_STEPS_TOOLS)
 	@$(call equiv_step,$*,$(EQUIV_STEP_REF_$*),$(EQUIV_STEP_NET_$*),$(EQUIV_STEPS_DIR)/$*); exit $$status
 
+# the clone stage is proved with the cloned netlist as the golden, under mode
+# replace. every run of the netlist before the stage is then a run of the cloned
+# one in which each copy powers up like its source, which is also what the
+# open-tool check assumes. the hints pair each copy with its source as the clone
+# record gives them
+EQUIV_CLONE_RECORD := $(EQUIV_STEPS_LAYOUT)/clone_record.txt
+EQUIV_CLONE_HINTS := $(EQUIV_STEPS_DIR)/hints/clone.lec
+EQUIV_STEPS_HINTED := clone_hinted clone_registers_hinted
+EQUIV_STEP_REF_clone_hinted := $(EQUIV_STEP_NET_clone)
+EQUIV_STEP_NET_clone_hinted := $(EQUIV_STEP_REF_clone)
+EQUIV_STEP_REF_clone_registers_hinted := $(EQUIV_STEP_NET_clone)
+EQUIV_STEP_NET_clone_registers_hinted := $(EQUIV_STEPS_UNCLONED)
+
+# the checker refuses a path through a symbolic link, so the shell resolves the hints' path
+$(foreach step,$(EQUIV_STEPS_HINTED), \
+  $(eval EQUIV_STEP_JOB_$(step) ?= 'mode: replace' "hints: ['$$$$(realpath $(EQUIV_CLONE_HINTS))']") \
+  $(eval EQUIV_STEP_WALL_S_$(step) ?= $(EQUIV_STEPS_WALL_S)))
+
+$(EQUIV_CLONE_HINTS): $(EQUIV_CLONE_RECORD) $(EQUIV_STEP_NET_clone) tools/equiv_clone_hints.py
+	@mkdir -p $(@D)
+	$(PYTHON) tools/equiv_clone_hints.py $(EQUIV_CLONE_RECORD) $@ --copies-in A --netlist $(EQUIV_STEP_NET_clone)
+
+.PHONY: equiv-clone-hinted equiv-clone-hinted-bad $(addprefix equiv-step-,$(EQUIV_STEPS_HINTED))
+
+$(addprefix equiv-step-,$(EQUIV_STEPS_HINTED)): equiv-step-%: $$(EQUIV_STEP_REF_$$*) $$(EQUIV_STEP_NET_$$*) \
+  $(EQUIV_CLONE_HINTS) $(EQUIV_STEPS_TOOLS)
+	@$(call equiv_step,$*,$(EQUIV_STEP_REF_$*),$(EQUIV_STEP_NET_$*),$(EQUIV_STEPS_DIR)/$*); exit $$status
+
+equiv-clone-hinted: equiv-step-clone_hinted
+
+# the clone stage and its second half run hinted
+EQUIV_STEPS_PROVED := $(patsubst clone,clone_hinted,$(EQUIV_STEPS)) clone_trees clone_registers_hinted
+
 # every step runs, one at a time, and the target fails unless each is proved or unchanged
-equiv-steps: equiv-steps-netlists $(EQUIV_STEPS_UNCLONED) $(EQUIV_STEPS_TOOLS)
+equiv-steps: equiv-steps-netlists $(EQUIV_STEPS_UNCLONED) $(EQUIV_CLONE_HINTS) $(EQUIV_STEPS_TOOLS)
 	@failed=""; \
-	$(foreach step,$(EQUIV_STEPS) $(EQUIV_STEPS_SPLIT),echo "equiv step $(step)"; \
+	$(foreach step,$(EQUIV_STEPS_PROVED),echo "equiv step $(step)"; \
 	  ( $(call equiv_step,$(step),$(EQUIV_STEP_REF_$(step)),$(EQUIV_STEP_NET_$(step)),$(EQUIV_STEPS_DIR)/$(step)); \
 	  exit $$status ) || failed="$$failed $(step)";) \
 	printf '%-16s %-26s %-26s %8s %-10s %8s\n' step reference implementation changed outcome wall \
 	  > $(EQUIV_STEPS_DIR)/summary.txt; \
-	for step in $(EQUIV_STEPS) $(EQUIV_STEPS_SPLIT); do cat $(EQUIV_STEPS_DIR)/$$step.summary >> $(EQUIV_STEPS_DIR)/summary.txt; done; \
+	for step in $(EQUIV_STEPS_PROVED); do cat $(EQUIV_STEPS_DIR)/$$step.summary >> $(EQUIV_STEPS_DIR)/summary.txt; done; \
 	cat $(EQUIV_STEPS_DIR)/summary.txt; \
 	test -z "$$failed" || { echo "equiv-steps: not proved:$$failed"; exit 1; }; \
 	echo "equiv-steps: every step proved or unchanged"
@@ -128,3 +161,42 @@ equiv-steps-bad: $(EQUIV_STEP_REF_eco) $(EQUIV_STEP_NET_eco) $(EQUIV_STEPS_TOOLS
 	  && grep -q "suspect: $$(cat $(EQUIV_STEPS_BAD_DIR)/gate.txt) " $(EQUIV_STEPS_BAD_DIR)/eco/equiv.log \
 	  || { echo "equiv-steps-bad: the swapped gate was not refused with a difference (exit $$status)"; exit 1; }
 	@echo "equiv-steps-bad: refused as expected"
+
+# the first copy of the record rewired to the D net of the second register of the
+# record must be refused with exit 1, in the whole step and with that copy as the
+# suspect in the second half
+EQUIV_CLONE_BAD_DIR := $(EQUIV_STEPS_DIR)/clone_bad
+EQUIV_CLONE_BAD_NETLIST := $(EQUIV_CLONE_BAD_DIR)/5_clone_miswired.v
+
+# the D net of the register named in NAME
+d_net_of = NAME="$(1)" awk '$$2 == "\\" ENVIRON["NAME"] {inside = 1} \
+  inside && match($$0, /\.D\([^)]*\)/) {print substr($$0, RSTART + 3, RLENGTH - 4); exit} \
+  inside && /\);/ {exit}' $(2)
+
+equiv-clone-hinted-bad: $(EQUIV_STEP_REF_clone) $(EQUIV_STEP_NET_clone) $(EQUIV_STEPS_UNCLONED) $(EQUIV_CLONE_RECORD) \
+  $(EQUIV_CLONE_HINTS) $(EQUIV_STEPS_TOOLS)
+	@rm -rf $(EQUIV_CLONE_BAD_DIR)
+	@mkdir -p $(EQUIV_CLONE_BAD_DIR)
+	@sources=$$(awk '!/^#/ && $$1 != "register" {print $$1}' $(EQUIV_CLONE_RECORD) | head -2); \
+	  copy="$$(echo "$$sources" | sed -n 1p)_clone1"; other=$$(echo "$$sources" | sed -n 2p); \
+	  own=$$($(call d_net_of,$$copy,$(EQUIV_STEP_NET_clone))); \
+	  wrong=$$($(call d_net_of,$$other,$(EQUIV_STEP_NET_clone))); \
+	  test -n "$$own" -a -n "$$wrong" -a "$$own" != "$$wrong" \
+	  || { echo "equiv-clone-hinted-bad: no D nets to swap for $$copy and $$other"; exit 1; }; \
+	  echo "$$copy" > $(EQUIV_CLONE_BAD_DIR)/copy.txt; \
+	  COPY="$$copy" NET="$$wrong" awk '$$2 == "\\" ENVIRON["COPY"] {inside = 1} \
+	    inside && /\.D\(/ {sub(/\.D\([^)]*\)/, ".D(" ENVIRON["NET"] ")"); inside = 0} {print}' \
+	    $(EQUIV_STEP_NET_clone) > $(EQUIV_CLONE_BAD_NETLIST)
+	@$(PYTHON) tools/equiv_steps_compare.py $(EQUIV_STEP_NET_clone) $(EQUIV_CLONE_BAD_NETLIST) \
+	  > $(EQUIV_CLONE_BAD_DIR)/miswire.compare.txt; \
+	  grep -q '^changed 1$$' $(EQUIV_CLONE_BAD_DIR)/miswire.compare.txt \
+	  && grep -q '^reconnected 1$$' $(EQUIV_CLONE_BAD_DIR)/miswire.compare.txt \
+	  || { cat $(EQUIV_CLONE_BAD_DIR)/miswire.compare.txt; echo "equiv-clone-hinted-bad: the rewiring did not change exactly one register"; exit 1; }
+	@$(call equiv_step,clone_hinted,$(EQUIV_CLONE_BAD_NETLIST),$(EQUIV_STEP_REF_clone),$(EQUIV_CLONE_BAD_DIR)/clone_hinted); \
+	  test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_CLONE_BAD_DIR)/clone_hinted/equiv.log \
+	  || { echo "equiv-clone-hinted-bad: the whole step did not refuse the rewired copy with a difference (exit $$status)"; exit 1; }
+	@$(call equiv_step,clone_registers_hinted,$(EQUIV_CLONE_BAD_NETLIST),$(EQUIV_STEPS_UNCLONED),$(EQUIV_CLONE_BAD_DIR)/clone_registers_hinted); \
+	  test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_CLONE_BAD_DIR)/clone_registers_hinted/equiv.log \
+	  && grep -qF "suspect: $$(cat $(EQUIV_CLONE_BAD_DIR)/copy.txt) " $(EQUIV_CLONE_BAD_DIR)/clone_registers_hinted/equiv.log \
+	  || { echo "equiv-clone-hinted-bad: the second half did not refuse the rewired copy at that copy (exit $$status)"; exit 1; }
+	@echo "equiv-clone-hinted-bad: refused as expected"
