@@ -335,7 +335,7 @@ ci_step = start=$$(date +%s); $(2); status=$$?; \
 
 ci:
 	@mkdir -p build && rm -f $(CI_TIMES)
-	@$(call ci_step,all,$(MAKE) -j 6 --output-sync=target ci-function ci-early ci-layout ci-checks ci-equiv ci-equiv-routed)
+	@$(call ci_step,all,$(MAKE) -j 6 --output-sync=target ci-function ci-early ci-layout ci-checks ci-equiv ci-eco)
 	@echo "ci: all steps passed"
 
 ci-built: $(MACRO_POWER_LIB)
@@ -368,43 +368,23 @@ own-checks:
 	$(MAKE) latency xprop sim-selftest
 
 # the equivalence checker proves the synthesized netlist against the rtl and
-# every layout stage against the one before, except the register copies of the
-# clone stage, where it gives no answer; that miss is listed in signoff/pending
-# as equiv_routed, the open-tool proof of those copies must pass, and any other
-# outcome fails the run
-.PHONY: ci-equiv ci-equiv-routed equiv-steps-listed
+# every layout stage against the one before, the clone stage with its copies
+# paired to their sources; the open tools prove the routed netlist against the
+# synthesized one as a second check
+.PHONY: ci-equiv equiv-routed-whole
 
 ci-equiv: ci-built
 	@$(call ci_step,equivalence of synthesis,$(MAKE) equiv)
-	@$(call ci_step,equivalence by layout stage,$(MAKE) equiv-steps-listed)
+	@$(call ci_step,equivalence by layout stage,$(MAKE) equiv-steps)
 	@$(call ci_step,register copies by open tools,$(MAKE) equiv-clone-registers)
-	@$(call ci_step,equivalence by stage bad case,$(MAKE) equiv-steps-bad)
+	@$(call ci_step,equivalence by stage bad cases,$(MAKE) equiv-steps-bad equiv-clone-hinted-bad)
 	@$(call ci_step,routed against synthesized by open tools,$(MAKE) equiv-routed equiv-routed-bad)
 
-equiv-steps-listed:
-	@$(MAKE) equiv-steps; status=$$?; \
-	  if [ $$status -ne 0 ]; then \
-	    grep -q '^equiv_routed ' signoff/pending || exit $$status; \
-	    open=$$(awk 'NR > 1 && $$5 != "unchanged" && !($$5 == "exit" && $$6 == "0") {printf "%s:%s ", $$1, $$6}' \
-	      $(EQUIV_STEPS_DIR)/summary.txt); \
-	    test "$$open" = "clone:2 clone_registers:2 " \
-	      || { echo "ci: layout stages not proved beyond the listed miss: $$open"; exit 1; }; \
-	    echo "ci: the clone stage's register copies give no answer (exit 2), listed in signoff/pending"; \
-	  fi
-
 # the whole routed netlist against the rtl in one run, which gives no answer
-.PHONY: equiv-routed-listed
-
-ci-equiv-routed: ci-built
-	@$(call ci_step,routed netlist against the rtl,$(MAKE) equiv-routed-listed)
-
-equiv-routed-listed:
-	@$(MAKE) equiv EQUIV_SCAN=1 EQUIV_MODE=settled EQUIV_NETLIST=$(LAYOUT_DIR)/htf_sector.final.v \
-	  EQUIV_DIR=build/synth/equiv_final EQUIV_WALL_S=1200; status=$$?; \
-	  if [ $$status -ne 0 ]; then \
-	    grep -q '^equiv_routed ' signoff/pending || exit $$status; \
-	    echo "ci: routed netlist equivalence not proved (exit $$status), listed in signoff/pending"; \
-	  fi
+# (exit 2); outside CI, since the steps above make that proof
+equiv-routed-whole:
+	$(MAKE) equiv EQUIV_SCAN=1 EQUIV_MODE=settled EQUIV_NETLIST=$(LAYOUT_DIR)/htf_sector.final.v \
+	  EQUIV_DIR=build/synth/equiv_final EQUIV_WALL_S=1200
 
 # feed points of the IR-drop analysis, generated from the final layout
 power-sources: $(LAYOUT_DIR)/htf_sector.final.def scripts/power_sources.tcl flow/settings.tcl
@@ -417,8 +397,12 @@ power-sources: $(LAYOUT_DIR)/htf_sector.final.def scripts/power_sources.tcl flow
 SIGNOFF_ARGS ?=
 
 signoff:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(CHECKS_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(CHECKS_DIR) $(ECO_DIR)
 	$(MAKE) layout views
+	$(MAKE) eco eco-route-check
 	$(MAKE) power-sources $(MACRO_POWER_LIB)
 	$(CI_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/htf_sector; status=$$?; \
-	  $(MAKE) own-checks || status=1; exit $$status
+	  $(MAKE) own-checks || status=1; \
+	  $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/htf_sector_eco1 || status=1; \
+	  $(MAKE) eco-own-checks eco-equiv || status=1; exit $$status
+include eco/eco.mk

@@ -187,3 +187,90 @@ Findings
        from 84,955 to 52,448 with the drop still under 3%.
      - The stock-class marker count and the static drop of the whole
        sign-off run.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``LINK_ENABLE`` as a change on the routed database of
+release 1.0. Its rows were added before the change's stages first ran. The
+first four are the cases that a late change of this kind most often gets
+wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A write of ``LINK_ENABLE`` whose handshake completes at the edge at
+       which a sync is sampled. If the link units read the register through
+       a copy that is loaded one cycle late, or take the copy for the stub
+       that comes with the sync, that stub follows the old value while the
+       rest of the event follows the new one.
+     - high
+     - Each link unit takes the register itself in the cycle of the
+       accepted sync and its own copy after it, as ``htf_event_ctl`` does
+       for the bend constants.
+     - Run ``link_boundary``: writes one ``axi_clk`` edge before, at and
+       after the sampling edge, with the sync in both phases of ``axi_clk``
+       and a stub on the changed link in the sync's cycle, in both
+       directions.
+   * - E2
+     - A test that sweeps the register map with random words leaves links
+       disabled, so its later checks see fewer stubs, and a bench written for
+       release 1.0 passes for the wrong reason or fails.
+     - medium
+     - The sweep in ``random`` writes 0xF to ``LINK_ENABLE`` once after it.
+       Every other test of release 1.0 runs unchanged.
+     - Run ``random``, and every test of release 1.0 on the patched design.
+   * - E3
+     - A new register clocked from a leaf behind a unit's clock gate stops
+       whenever that unit is idle, so the event's link enable is lost
+       between events.
+     - high
+     - The change's stage joins each new register to the nearest leaf of
+       its own clock's tree, traced to the clock port through buffers
+       alone: ``clk`` for the link units' copies and ``axi_clk`` for the
+       register.
+     - The change's stage log names each leaf, and sign-off's equiv check
+       compares each register's clock with the RTL's.
+   * - E4
+     - Old endpoints move. A clock leaf that gains sinks slows its other
+       sinks, and a driver that gains loads (the sync and gap flops, the
+       port valid flops, the AXI address inputs) slows every path through
+       it, so a path that the change did not touch can fail.
+     - high
+     - The stage lists every endpoint after a new cell, after a driver that
+       gained loads and on a leaf that gained sinks, and times them at SS
+       and FF before the change, after it and after the repair.
+     - The change record in the run records, and setup and hold of the
+       whole sign-off run of the change.
+   * - E5
+     - The gated port valid sits in front of the stub valid and the
+       overflow counter, whose paths had about 90 ps to spare. Gating it
+       with a shared accept signal from ``htf_event_ctl`` cost 135 ps at
+       SS in a trial of the change.
+     - medium
+     - The accept is formed again at each link from the two flops, and the
+       gate on the valid sits beside the port register, so the accept
+       reaches it through one gate.
+     - Setup at SS of the change's stage and of its sign-off run.
+   * - E6
+     - Four new ``clk`` flops on chains that are already one flop apart in
+       length leave the chains two flops apart.
+     - low
+     - Each new flop joins the shortest chain of its clock, ahead of that
+       chain's nearest flop, so the ``clk`` chains end equal at 913.
+     - The chain record of the change and the scan shift simulation of its
+       netlist.
+   * - E7
+     - A register written at the release 1.0 address 0x014 answered SLVERR.
+       Software written for release 1.0 that probes it now sees OKAY.
+     - low
+     - None: the register is new, and the interface document states that
+       release 1.0 answers SLVERR there.
+     - Run ``config`` on release 1.0 and ``link_alone`` on release 1.1.
