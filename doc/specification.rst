@@ -147,6 +147,7 @@ Signal                 Dir  Meaning
 ``evt_open``           in
 ``evt_parity``         in
 ``overflow_clear``     in   clear strobe, from ``htf_csr``
+``link_enable``        in   release 1.1, the link's bit of ``LINK_ENABLE``, from ``htf_csr`` on ``axi_clk``
 ``store_wr_en``        out  stub store write, registered at edge ``n+1``
 ``store_wr_addr``      out  7 bits
 ``store_wr_data``      out  64 bits
@@ -268,8 +269,9 @@ Clocks and resets
 edges. Every path between the two clocks is timed at one ``clk`` period (709
 ps) and needs no synchronizer.
 
-* Configuration registers (``axi_clk``) are read by ``htf_event_ctl`` at the
-  edge after an accepted sync's port register edge. The value is stable for at
+* Configuration registers (``axi_clk``) are read by ``htf_event_ctl``, and in
+  release 1.1 ``LINK_ENABLE`` by each ``htf_link_in``, at the edge after an
+  accepted sync's port register edge. The value is stable for at
   least one ``clk`` cycle before that edge.
 * Counter values (``clk``) are read by ``htf_csr`` at the read handshake. The
   read captures one consistent value.
@@ -490,3 +492,50 @@ so sign-off reads a copy without them, made at build time, and adds the 3 mW
 to each instance. The limit is 3% of the supply on each rail. The feed points
 are generated from the final layout by a script, into the sign-off
 configuration.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``LINK_ENABLE`` and changes nothing else. ``htf_csr`` holds
+the register (four flops on ``axi_clk``, set by the AXI reset) and answers
+reads and writes at 0x014. Each ``htf_link_in`` keeps its link's bit for the
+open event in a flop on ``clk`` (``event_enable``), loaded with the register's
+bit when a sync is accepted and set by the core reset, so that stubs before
+the first event are counted as in release 1.0. In the cycle of the accepted
+sync the unit takes the register's bit itself. The port register's valid is
+gated by that enable before the stub valid, the stub store write and the
+overflow count, so a stub on a disabled link takes no index and is neither
+written, voted nor counted.
+
+The change was made on the routed database of release 1.0 and not by a new
+layout, so that every cell that it does not touch keeps its place. The RTL
+and the tests of release 1.1 are a patch (``eco/link_enable.patch``), which
+the Makefile applies to a copy for synthesis, simulation and sign-off. The
+change itself is a script of the place-and-route tool (``eco/link_enable.tcl``)
+written by hand from that RTL, with a second script for the timing repair.
+It adds 55 gates and the 8 flops, reads only flop outputs and input ports
+after their port buffers, and rewires the next state of six AXI slave
+registers and the functional loads of the four port valid flops.
+
+=======================  ==========================================================
+Step                     Action
+=======================  ==========================================================
+placement                new cells at the mean place of their pins, the gates on the
+                         port valid beside the port register, then legalized with
+                         every standing cell locked; fillers give way and are laid again
+clock                    each new flop on the nearest leaf of its own clock's tree
+                         (``clk`` or ``axi_clk``), traced to the port through buffers
+scan                     each new flop ahead of the nearest flop of the shortest
+                         chain of its clock, so the ``clk`` chains end at 913 each
+routing                  the nets whose pins changed lose their wires and are routed
+                         again in an incremental global and detailed route
+repair                   setup on SS and hold on FF, first with every standing cell
+                         held, then with swaps of like footprint only; no cone is
+                         rebuilt, no gate copied and no clock tree changed
+=======================  ==========================================================
+
+The accept is formed again at each link from the sync and gap flops, because
+a single accept from ``htf_event_ctl`` put the gated valid 135 ps late at SS
+in a trial. The change's record, its timing before and after the repair and
+its sign-off are in the run records.
+

@@ -125,3 +125,11 @@ $(ECO_LAYOUT_DIR)/paths_%.txt: $(ECO_LAYOUT_DIR)/13_link_enable_repair.odb eco/p
 
 eco-paths: $(foreach stage,$(ECO_PATH_STAGES),$(ECO_LAYOUT_DIR)/paths_$(stage).txt)
 	@cat $^
+
+# layers of the GDS that the change touches, for planning the next change as metal-only
+.PHONY: eco-layers
+
+eco-layers: $(LAYOUT_DIR)/htf_sector.final.gds $(ECO_LAYOUT_DIR)/htf_sector.final.gds scripts/compare_gds_layers.py
+	$(PYTHON) scripts/compare_gds_layers.py $(LAYOUT_DIR)/htf_sector.final.gds $(ECO_LAYOUT_DIR)/htf_sector.final.gds \
+	  --top htf_sector --earlier-def $(LAYOUT_DIR)/htf_sector.final.def --later-def $(ECO_LAYOUT_DIR)/htf_sector.final.def \
+	  --platform $(PLATFORM_DIR) --threads 8 --rst $(ECO_DIR)/layers.rst --tsv $(ECO_DIR)/layers.tsv

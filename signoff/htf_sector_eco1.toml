@@ -19,7 +19,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["g_link*.u_link_in.event_enable*", "u_csr.cfg_link_enable*"]
 reason = "the eight registers of the change are new sinks of the clock tree: each link unit's event_enable joins the nearest leaf of clk, and cfg_link_enable joins the nearest leaf of axi_clk; no cell or wire of the tree changes"
 
-# the change's own targets, from its plan: 49 gates and 8 registers, with room
+# the change's own targets, from its plan: 55 gates and 8 registers, with room
 # for the buffers of its repair; no standing cell moves or goes, and the repair
 # may only swap a standing cell to a like footprint
 [[goal]]
