@@ -57,7 +57,7 @@ foreach link {0 1 2 3} {
 }
 
 # synchronized resets, recomputed from the second stages as htf_reset_sync forms them
-set test_mode_n [add_gate INVx1_ASAP7_75t_R tm_n [list A $test_mode]]
+set test_mode_n [add_gate INVx3_ASAP7_75t_R tm_n [list A $test_mode]]
 set axi_reset [add_gate AND2x2_ASAP7_75t_R axi_reset [list A $axi_stage2_n B $test_mode_n]]
 set core_reset [add_gate AND2x2_ASAP7_75t_R core_reset [list A $core_stage2_n B $test_mode_n]]
 
