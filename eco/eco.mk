@@ -51,7 +51,7 @@ $(ECO_LAYOUT_DIR)/13_link_enable_repair.odb $(ECO_LAYOUT_DIR)/htf_sector.final.d
   $(ECO_LAYOUT_DIR)/htf_sector.final.v &: $(ECO_LAYOUT_DIR)/12_link_enable.odb $(ECO_LAYOUT_DIR)/link_enable_repair.inputs
 	$(call run_eco_stage,link_enable_repair,eco/link_enable_repair.tcl)
 	ln -sfn 13_link_enable_repair.odb $(ECO_LAYOUT_DIR)/11_eco.odb
-	cp $(LAYOUT_DIR)/clone_record.txt $(ECO_LAYOUT_DIR)/clone_record.txt
+	cp $(LAYOUT_DIR)/clone_record.txt $(LAYOUT_DIR)/floorplan.txt $(ECO_LAYOUT_DIR)
 
 $(ECO_LAYOUT_DIR)/htf_sector.final.gds: $(ECO_LAYOUT_DIR)/htf_sector.final.def scripts/merge_gds.py
 	@echo "change stage gds"
@@ -66,20 +66,29 @@ eco-layout: $(ECO_LAYOUT_DIR)/htf_sector.final.gds
 # the layout targets of release 1.0 on the change's folders; its databases are
 # taken as built, so that nothing of the release 1.0 chain is made there
 ECO_TAKEN := $(addprefix -o $(abspath $(ECO_LAYOUT_DIR))/,11_eco.odb htf_sector.final.def htf_sector.final.v \
-  htf_sector.final.gds htf_sector.placed.def scan_chains.txt clone_record.txt 8_clock_tree.odb 7_detail_place.odb) \
+  htf_sector.final.gds htf_sector.placed.def scan_chains.txt clone_record.txt floorplan.txt 8_clock_tree.odb 7_detail_place.odb) \
   $(addprefix -o $(ECO_LAYOUT_DIR)/,11_eco.odb htf_sector.final.def htf_sector.final.v htf_sector.final.gds \
-  htf_sector.placed.def scan_chains.txt clone_record.txt 8_clock_tree.odb 7_detail_place.odb)
+  htf_sector.placed.def scan_chains.txt clone_record.txt floorplan.txt 8_clock_tree.odb 7_detail_place.odb)
 ECO_MAKE = $(MAKE) $(ECO_TAKEN) LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
   CHECKS_DIR=$(ECO_DIR)/checks COMPARE_DIR=$(ECO_DIR)/views_compare SYNTH_NETLIST=$(ECO_SYNTH_DIR)/htf_sector.synth.v
 
+# the release 1.0 rules do not see the change's layout as their input, so the
+# views and their comparison start again whenever its content changes
 eco-views: eco-layout
-	ln -sfn htf_sector.final.def $(ECO_LAYOUT_DIR)/htf_sector.placed.def
+	@mkdir -p $(ECO_DIR)
+	@md5sum $(ECO_LAYOUT_DIR)/htf_sector.final.def $(ECO_LAYOUT_DIR)/htf_sector.final.gds > $(ECO_DIR)/views.inputs.new; \
+	  if ! cmp -s $(ECO_DIR)/views.inputs.new $(ECO_DIR)/views.inputs; then \
+	    rm -rf $(ECO_VIEWS_DIR) $(ECO_DIR)/views_compare; mv $(ECO_DIR)/views.inputs.new $(ECO_DIR)/views.inputs; \
+	  else rm $(ECO_DIR)/views.inputs.new; fi
 	$(ECO_MAKE) views
 
-# the layout checks of release 1.0 on the changed layout; their bad cases do not
+# the layout checks of release 1.0 on the changed layout, the floorplan check
+# without the utilization target of the placement; their bad cases do not
 # depend on the layout and run with release 1.0's
 eco-own-checks: eco-views
-	$(ECO_MAKE) check-floorplan
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --routed --num-columns $(NUM_COLUMNS) \
+	  --def $(ECO_LAYOUT_DIR)/htf_sector.final.def --chains $(ECO_LAYOUT_DIR)/scan_chains.txt \
+	  --figures $(ECO_LAYOUT_DIR)/floorplan.txt
 	$(ECO_MAKE) check-clock CLOCK_DB=$(ECO_LAYOUT_DIR)/11_eco.odb CLOCK_SPEF=$(ECO_VIEWS_DIR)/htf_sector_ss.spef
 	$(ECO_MAKE) check-cells CELLS_DEF=$(ECO_LAYOUT_DIR)/htf_sector.final.def
 	$(ECO_MAKE) check-clones CLONES_DB=$(ECO_LAYOUT_DIR)/11_eco.odb

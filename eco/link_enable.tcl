@@ -101,13 +101,14 @@ foreach bit {0 1 2 3} {
 }
 
 # each link: the enable of the open event, and the port valid gated by it.
-# The accept is formed at each link, as htf_event_ctl forms it, in both
-# polarities straight from the flops, and the gates on the valid sit by the
-# link's port register, because the accept is the late input of the stub
-# valid and overflow count paths.
+# The accept is formed again at each link, as htf_event_ctl forms it, and the
+# gates on the valid sit by the link's port register, because the accept is
+# the late input of the stub valid and overflow count paths. One gate a link
+# reads the sync and gap flops, so that they stay within the 24 sinks of the
+# clone limit.
 foreach link {0 1 2 3} {
   set accept [add_gate NOR2x2_ASAP7_75t_SL accept_$link [list A $sync_port_n B $gap_done_n]]
-  set accept_n [add_gate OR2x2_ASAP7_75t_SL accept_n_$link [list A $sync_port_n B $gap_done_n]]
+  set accept_n [add_gate INVx2_ASAP7_75t_SL accept_n_$link [list A $accept]]
   set config_n [flop_output $config_flop($link)]
   set enable_n [flop_output $enable_flop($link)]
   set link_off [add_gate AO22x1_ASAP7_75t_R link_off_$link [list A1 $accept A2 $config_n B1 $accept_n B2 $enable_n]]

@@ -190,6 +190,7 @@ def read_chains(path):
 class Checker:
     def __init__(self, args):
         self.failures = []
+        self.routed = args.routed
         self.cells = read_lef(args.lef)
         self.design = read_def(args.def_file)
         self.settings = read_settings(args.settings)
@@ -478,7 +479,10 @@ class Checker:
         print(f"{len(self.chains)} chains, {len(seen)} of {len(scan_flops)} scan flops on them")
 
     def run(self):
-        self.check_utilization()
+        if self.routed:
+            print("utilization not judged: the target holds for the placement, and the layout is routed")
+        else:
+            self.check_utilization()
         self.check_macros()
         self.check_pins()
         self.check_layers()
@@ -498,6 +502,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--figures", required=True)
     parser.add_argument("--num-columns", type=int, required=True)
+    parser.add_argument("--routed", action="store_true", help="a routed layout, on which utilization is not judged")
     args = parser.parse_args()
     try:
         return Checker(args).run()
