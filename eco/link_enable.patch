@@ -1,7 +1,121 @@
-diff -ruN a/rtl/htf_csr.sv b/rtl/htf_csr.sv
---- a/rtl/htf_csr.sv	2026-12-24 06:25:28.000518141 +0000
-+++ b/rtl/htf_csr.sv	2026-12-24 06:25:34.930932634 +0000
-@@ -19,6 +19,7 @@
+diff --git a/design.json b/design.json
+index 82956b9..7158a4c 100644
+--- a/design.json
++++ b/design.json
+@@ -59,7 +59,8 @@
+       "+test=core_reset",
+       "+test=axi_reset",
+       "+test=reset_both",
+-      "+test=random"
++      "+test=random",
++      "+test=links"
+     ],
+     "seconds": 20,
+     "timescale": "1ns/1ps"
+diff --git a/model/htf_model_pkg.sv b/model/htf_model_pkg.sv
+index a2d5b32..fe4cf65 100644
+--- a/model/htf_model_pkg.sv
++++ b/model/htf_model_pkg.sv
+@@ -30,6 +30,7 @@ package htf_model_pkg;
+   localparam int ADDR_ID = 'h000;
+   localparam int ADDR_PARAMS = 'h004;
+   localparam int ADDR_THRESHOLD = 'h010;
++  localparam int ADDR_LINK_ENABLE = 'h014;
+   localparam int ADDR_BEND_SCALE = 'h020;
+   localparam int ADDR_BEND_TOL = 'h040;
+   localparam int ADDR_DROP_COUNT = 'h100;
+@@ -201,6 +202,7 @@ package htf_model_pkg;
+   class htf_event;
+     int number;
+     int threshold;
++    logic [3:0] link_enable;
+     int bend_scale [NUM_LAYERS];
+     int bend_tol [NUM_LAYERS];
+     longint open_cycle;
+@@ -263,6 +265,7 @@ package htf_model_pkg;
+ 
+     // configuration registers on axi_clk
+     int threshold;
++    logic [3:0] link_enable;
+     int bend_scale [NUM_LAYERS];
+     int bend_tol [NUM_LAYERS];
+ 
+@@ -312,6 +315,7 @@ package htf_model_pkg;
+     int total_events;
+     int total_candidates;
+     int total_overflow_stubs;
++    int total_ignored_stubs;
+     int max_readout_cycles;
+ 
+     function new();
+@@ -334,11 +338,13 @@ package htf_model_pkg;
+       total_events = 0;
+       total_candidates = 0;
+       total_overflow_stubs = 0;
++      total_ignored_stubs = 0;
+       max_readout_cycles = 0;
+     endfunction
+ 
+     function void reset_axi();
+       threshold = 4;
++      link_enable = 4'hf;
+       for (int layer = 0; layer < NUM_LAYERS; layer++) begin
+         bend_scale[layer] = scale_reset(layer);
+         bend_tol[layer] = tol_reset(layer);
+@@ -489,6 +495,8 @@ package htf_model_pkg;
+         options.push_back(32'(NUM_COLUMNS) | (32'(NUM_BANKS) << 8));
+       end else if (offset == ADDR_THRESHOLD) begin
+         options.push_back(32'(threshold));
++      end else if (offset == ADDR_LINK_ENABLE) begin
++        options.push_back(32'(link_enable));
+       end else if (offset >= ADDR_BEND_SCALE && offset < ADDR_BEND_SCALE + 4 * NUM_LAYERS) begin
+         options.push_back(32'(bend_scale[(offset - ADDR_BEND_SCALE) / 4]));
+       end else if (offset >= ADDR_BEND_TOL && offset < ADDR_BEND_TOL + 4 * NUM_LAYERS) begin
+@@ -515,6 +523,10 @@ package htf_model_pkg;
+         threshold = int'(data);
+         return RESP_OKAY;
+       end
++      if (offset == ADDR_LINK_ENABLE) begin
++        link_enable = data[3:0];
++        return RESP_OKAY;
++      end
+       if (offset >= ADDR_BEND_SCALE && offset < ADDR_BEND_SCALE + 4 * NUM_LAYERS) begin
+         bend_scale[(offset - ADDR_BEND_SCALE) / 4] = int'(data[9:0]);
+         return RESP_OKAY;
+@@ -631,7 +643,7 @@ package htf_model_pkg;
+       if (open_event == null) return 0;
+       clear_requests();
+       for (int link = 0; link < NUM_LINKS; link++) begin
+-        if (valid[link]) make_requests(open_event, link, 0, data[link]);
++        if (valid[link] && open_event.link_enable[link]) make_requests(open_event, link, 0, data[link]);
+       end
+       for (int bank = 0; bank < NUM_BANKS; bank++) begin
+         free = QUEUE_DEPTH - bank_queue[bank].items.size();
+@@ -750,6 +762,7 @@ package htf_model_pkg;
+         open_event = new(event_count);
+         open_event.open_cycle = cycle;
+         open_event.threshold = threshold;
++        open_event.link_enable = link_enable;
+         for (int layer = 0; layer < NUM_LAYERS; layer++) begin
+           open_event.bend_scale[layer] = bend_scale[layer];
+           open_event.bend_tol[layer] = bend_tol[layer];
+@@ -764,6 +777,11 @@ package htf_model_pkg;
+       clear_requests();
+       for (int link = 0; link < NUM_LINKS; link++) begin
+         if (!valid[link]) continue;
++        // ignored on a link that the event disabled
++        if (open_event != null && !open_event.link_enable[link]) begin
++          total_ignored_stubs++;
++          continue;
++        end
+         if (open_event == null || open_event.stub_count[link] >= MAX_STUBS) begin
+           schedule_count(COUNTER_OVERFLOW + link, cycle + OVERFLOW_DELAY, 1);
+           total_overflow_stubs++;
+diff --git a/rtl/htf_csr.sv b/rtl/htf_csr.sv
+index 4935502..f8bc6f6 100644
+--- a/rtl/htf_csr.sv
++++ b/rtl/htf_csr.sv
+@@ -19,6 +19,7 @@ module htf_csr
    output logic [2:0]                  cfg_threshold,
    output logic [5:0][9:0]             cfg_bend_scale,
    output logic [5:0][2:0]             cfg_bend_tol,
@@ -9,7 +123,7 @@ diff -ruN a/rtl/htf_csr.sv b/rtl/htf_csr.sv
    input  logic [NUM_COLUMNS/2-1:0][15:0] drop_count,
    input  logic [3:0][15:0]            overflow_count,
    input  logic [15:0]                 cand_overflow_count,
-@@ -39,7 +40,8 @@
+@@ -39,7 +40,8 @@ module htf_csr
      REG_THRESHOLD,
      REG_BEND_SCALE,
      REG_BEND_TOL,
@@ -19,7 +133,7 @@ diff -ruN a/rtl/htf_csr.sv b/rtl/htf_csr.sv
    } register_t;
  
    typedef struct packed {
-@@ -71,7 +73,7 @@
+@@ -71,7 +73,7 @@ module htf_csr
        REG_THRESHOLD: begin
          reg_wr_error = !write_threshold_valid;
        end
@@ -28,7 +142,7 @@ diff -ruN a/rtl/htf_csr.sv b/rtl/htf_csr.sv
          reg_wr_error = 1'b0;
        end
        REG_COUNTER: begin
-@@ -92,6 +94,7 @@
+@@ -92,6 +94,7 @@ module htf_csr
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        cfg_threshold <= THRESHOLD_RESET;
@@ -36,7 +150,7 @@ diff -ruN a/rtl/htf_csr.sv b/rtl/htf_csr.sv
        for (int layer = 0; layer < NUM_LAYERS; layer++) begin
          cfg_bend_scale[layer] <= BEND_SCALE_RESET[layer];
          cfg_bend_tol[layer] <= BEND_TOL_RESET[layer];
-@@ -100,6 +103,9 @@
+@@ -100,6 +103,9 @@ module htf_csr
        if (write_target.kind == REG_THRESHOLD) begin
          cfg_threshold <= reg_wr_data[2:0];
        end
@@ -46,7 +160,7 @@ diff -ruN a/rtl/htf_csr.sv b/rtl/htf_csr.sv
        for (int layer = 0; layer < NUM_LAYERS; layer++) begin
          if (write_target.kind == REG_BEND_SCALE && write_target.index == 5'(layer)) begin
            cfg_bend_scale[layer] <= reg_wr_data[9:0];
-@@ -141,6 +147,9 @@
+@@ -141,6 +147,9 @@ module htf_csr
        REG_THRESHOLD: begin
          reg_rd_data = {29'd0, cfg_threshold};
        end
@@ -56,7 +170,7 @@ diff -ruN a/rtl/htf_csr.sv b/rtl/htf_csr.sv
        REG_BEND_SCALE: begin
          reg_rd_data = {22'd0, cfg_bend_scale[read_target.index[2:0]]};
        end
-@@ -171,6 +180,8 @@
+@@ -171,6 +180,8 @@ module htf_csr
        target.kind = REG_PARAMS;
      end else if (word == ADDR_THRESHOLD[11:2]) begin
        target.kind = REG_THRESHOLD;
@@ -65,10 +179,11 @@ diff -ruN a/rtl/htf_csr.sv b/rtl/htf_csr.sv
      end else if (word >= ADDR_BEND_SCALE[11:2] && word < ADDR_BEND_SCALE[11:2] + 10'(NUM_LAYERS)) begin
        target.kind = REG_BEND_SCALE;
        target.index = 5'(word - ADDR_BEND_SCALE[11:2]);
-diff -ruN a/rtl/htf_link_in.sv b/rtl/htf_link_in.sv
---- a/rtl/htf_link_in.sv	2026-12-24 06:25:28.000589274 +0000
-+++ b/rtl/htf_link_in.sv	2026-12-24 06:29:06.582996701 +0000
-@@ -17,6 +17,7 @@
+diff --git a/rtl/htf_link_in.sv b/rtl/htf_link_in.sv
+index ecdee6b..c346be7 100644
+--- a/rtl/htf_link_in.sv
++++ b/rtl/htf_link_in.sv
+@@ -17,6 +17,7 @@ module htf_link_in
    input  logic        evt_open,
    input  logic        evt_parity,
    input  logic        overflow_clear,
@@ -76,7 +191,7 @@ diff -ruN a/rtl/htf_link_in.sv b/rtl/htf_link_in.sv
  
    // stub store write port
    output logic        store_wr_en,
-@@ -38,6 +39,9 @@
+@@ -38,6 +39,9 @@ module htf_link_in
  
    logic [50:0]           port_data;
    logic                  port_valid;
@@ -86,7 +201,7 @@ diff -ruN a/rtl/htf_link_in.sv b/rtl/htf_link_in.sv
    logic [INDEX_BITS:0]   stub_count;
    logic [INDEX_BITS:0]   stub_index;
    logic                  stub_dropped;
-@@ -58,9 +62,22 @@
+@@ -58,9 +62,22 @@ module htf_link_in
      end
    end
  
@@ -110,7 +225,7 @@ diff -ruN a/rtl/htf_link_in.sv b/rtl/htf_link_in.sv
    assign lk_data = port_data;
    assign lk_pointer = {2'(LINK), stub_index[INDEX_BITS-1:0]};
    assign lk_parity = evt_parity;
-@@ -74,8 +91,8 @@
+@@ -74,8 +91,8 @@ module htf_link_in
    end
  
    // overflow count and flags
@@ -121,10 +236,11 @@ diff -ruN a/rtl/htf_link_in.sv b/rtl/htf_link_in.sv
    assign event_keep = ~({evt_parity, ~evt_parity} & {2{evt_accept}});
  
    always_ff @(posedge clk) begin
-diff -ruN a/rtl/htf_pkg.sv b/rtl/htf_pkg.sv
---- a/rtl/htf_pkg.sv	2026-12-24 06:25:28.000624921 +0000
-+++ b/rtl/htf_pkg.sv	2026-12-24 06:25:34.928562430 +0000
-@@ -23,6 +23,7 @@
+diff --git a/rtl/htf_pkg.sv b/rtl/htf_pkg.sv
+index 906bfe1..f284972 100644
+--- a/rtl/htf_pkg.sv
++++ b/rtl/htf_pkg.sv
+@@ -23,6 +23,7 @@ package htf_pkg;
    localparam logic [11:0] ADDR_ID = 12'h000;
    localparam logic [11:0] ADDR_PARAMS = 12'h004;
    localparam logic [11:0] ADDR_THRESHOLD = 12'h010;
@@ -132,7 +248,7 @@ diff -ruN a/rtl/htf_pkg.sv b/rtl/htf_pkg.sv
    localparam logic [11:0] ADDR_BEND_SCALE = 12'h020;
    localparam logic [11:0] ADDR_BEND_TOL = 12'h040;
    localparam logic [11:0] ADDR_DROP_COUNT = 12'h100;
-@@ -32,6 +33,7 @@
+@@ -32,6 +33,7 @@ package htf_pkg;
  
    // reset values
    localparam logic [2:0] THRESHOLD_RESET = 3'd4;
@@ -140,10 +256,11 @@ diff -ruN a/rtl/htf_pkg.sv b/rtl/htf_pkg.sv
    localparam logic [9:0] BEND_SCALE_RESET [NUM_LAYERS] = '{10'd224, 10'd240, 10'd256, 10'd272, 10'd288, 10'd304};
    localparam logic [2:0] BEND_TOL_RESET [NUM_LAYERS] = '{3'd1, 3'd1, 3'd1, 3'd2, 3'd2, 3'd2};
  
-diff -ruN a/rtl/htf_sector.sv b/rtl/htf_sector.sv
---- a/rtl/htf_sector.sv	2026-12-24 06:25:28.000804848 +0000
-+++ b/rtl/htf_sector.sv	2026-12-24 06:25:34.933143229 +0000
-@@ -127,6 +127,7 @@
+diff --git a/rtl/htf_sector.sv b/rtl/htf_sector.sv
+index e86b263..65584b6 100644
+--- a/rtl/htf_sector.sv
++++ b/rtl/htf_sector.sv
+@@ -127,6 +127,7 @@ module htf_sector #(
    logic [2:0]           cfg_threshold;
    logic [5:0][9:0]      cfg_bend_scale;
    logic [5:0][2:0]      cfg_bend_tol;
@@ -151,7 +268,7 @@ diff -ruN a/rtl/htf_sector.sv b/rtl/htf_sector.sv
    logic                 reg_wr_en;
    logic [11:0]          reg_wr_addr;
    logic [31:0]          reg_wr_data;
-@@ -194,6 +195,7 @@
+@@ -194,6 +195,7 @@ module htf_sector #(
        .evt_open      (evt_open),
        .evt_parity    (evt_parity),
        .overflow_clear(overflow_clear[i]),
@@ -159,7 +276,7 @@ diff -ruN a/rtl/htf_sector.sv b/rtl/htf_sector.sv
        .store_wr_en   (store_wr_en[i]),
        .store_wr_addr (store_wr_addr[i]),
        .store_wr_data (store_wr_data[i]),
-@@ -389,6 +391,7 @@
+@@ -389,6 +391,7 @@ module htf_sector #(
      .cfg_threshold      (cfg_threshold),
      .cfg_bend_scale     (cfg_bend_scale),
      .cfg_bend_tol       (cfg_bend_tol),
@@ -167,3 +284,377 @@ diff -ruN a/rtl/htf_sector.sv b/rtl/htf_sector.sv
      .drop_count         (drop_count),
      .overflow_count     (overflow_count),
      .cand_overflow_count(cand_overflow_count),
+diff --git a/tb/htf_tb.sv b/tb/htf_tb.sv
+index 4465e3c..4d40ee1 100644
+--- a/tb/htf_tb.sv
++++ b/tb/htf_tb.sv
+@@ -981,6 +981,7 @@ module htf_tb;
+       axi_write(address | random_range(0, 3), $urandom, 4'b1111, random_range(-2, 2), random_range(0, 2));
+       if (address % 256 == 0) read_all_registers();
+     end
++    axi_write(ADDR_LINK_ENABLE, 4'hf);
+     read_all_registers();
+ 
+     // each event keeps its own threshold and constants
+@@ -1828,6 +1829,348 @@ module htf_tb;
+     require(requests_held > 0, "a request presented while its channel's response was pending");
+   endtask
+ 
++  // link enable
++
++  function automatic logic [3:0] all_but(int link);
++    return 4'hf & ~(4'b0001 << link);
++  endfunction
++
++  // at a falling clk edge, axi_clk is high when the last rising edge of clk was one of axi_clk
++  function automatic bit axi_edge_at(longint clk_edge);
++    return (((clk_edge - cycle) % 2) == 0) == (axi_clk === 1'b1);
++  endfunction
++
++  // both resets between the parts of the combined run, released again by start_run
++  task automatic restart_run();
++    settle_axi();
++    rst_n <= 1'b0;
++    assert_axi_reset();
++  endtask
++
++  // four layers on one cell, with layer i on link i
++  function automatic void put_four_link_cell(int column, int row);
++    for (int link = 0; link < NUM_LINKS; link++) put_stub(link, cell_stub(link, column, row));
++  endfunction
++
++  task automatic four_link_cell(int column, int row);
++    put_four_link_cell(column, row);
++    tick();
++  endtask
++
++  function automatic void other_links_cell(int skipped, int column, int row);
++    for (int link = 0; link < NUM_LINKS; link++) begin
++      if (link != skipped) put_stub(link, cell_stub(link, column, row));
++    end
++  endfunction
++
++  // cells of 3 to 6 layers and two four-link cells, then 70 stubs on link busy and on
++  // link other; the first 16 on busy each make two requests to bank 8, which drops
++  // requests if they are taken
++  task automatic link_traffic(int busy, int other, int column);
++    layered_cells(column, 4);
++    idle(4);
++    four_link_cell(column + 1, 20);
++    idle(4);
++    four_link_cell(column + 1, 24);
++    idle(8);
++    for (int slot = 0; slot < MAX_STUBS + 6; slot++) begin
++      put_stub(busy, (slot < 16) ? flood_stub(busy) : random_stub(7));
++      put_stub(other, random_stub());
++      for (int link = 0; link < NUM_LINKS; link++) begin
++        if (link != busy && link != other && $urandom_range(3) == 0) put_stub(link, random_stub());
++      end
++      tick();
++    end
++    idle(10);
++    axi_read(ADDR_STUB_OVERFLOW + 4 * busy);
++    axi_read(ADDR_STUB_OVERFLOW + 4 * other);
++    axi_read(ADDR_DROP_COUNT + 4 * 8);
++  endtask
++
++  task automatic link_enable_register();
++    logic [31:0] values [$];
++    axi_read(ADDR_LINK_ENABLE);
++    values = '{32'hffff_fff0, 32'h5a5a_a5a5, 32'h0000_0010, 32'h8000_000a, 32'h0000_0003, 32'hffff_ffff};
++    foreach (values[index]) begin
++      axi_write(ADDR_LINK_ENABLE | (index % 4), values[index]);
++      axi_read(ADDR_LINK_ENABLE | ((index + 1) % 4));
++    end
++    for (int strobe = 0; strobe < 15; strobe++) begin
++      axi_write(ADDR_LINK_ENABLE, 32'h0, 4'(strobe));
++      axi_read(ADDR_LINK_ENABLE);
++    end
++
++    // a read and a write of the register at one edge
++    for (int offset = 0; offset < 4; offset++) begin
++      fork
++        axi_write(ADDR_LINK_ENABLE, 4'(offset * 5 + 1));
++        begin
++          repeat (offset) @(negedge clk);
++          axi_read(ADDR_LINK_ENABLE);
++        end
++      join
++      axi_read(ADDR_LINK_ENABLE);
++    end
++    axi_write(ADDR_LINK_ENABLE, 4'hf);
++  endtask
++
++  task automatic test_link_alone();
++    int ignored;
++    start_run();
++    ignored = model.total_ignored_stubs;
++    link_enable_register();
++    configure_layers(0, 5, 512, 0);
++    for (int link = 0; link < NUM_LINKS; link++) begin
++      axi_write(ADDR_LINK_ENABLE, all_but(link));
++      axi_read(ADDR_LINK_ENABLE);
++      sync_event();
++      link_traffic(link, (link + 1) % NUM_LINKS, 2 + 6 * link);
++    end
++    axi_write(ADDR_LINK_ENABLE, 4'hf);
++    sync_event();
++    link_traffic(0, 1, 26);
++    close_and_drain();
++    for (int link = 0; link < NUM_LINKS; link++) axi_read(ADDR_STUB_OVERFLOW + 4 * link);
++    require(model.total_ignored_stubs - ignored >= NUM_LINKS * (MAX_STUBS + 6), "70 stubs ignored on each disabled link");
++  endtask
++
++  // a LINK_ENABLE write whose handshake lands delta clk edges after the edge that samples a sync.
++  // link presents cell rows 8 (the cycle before the sync), 12 (with the sync) and 16, and the
++  // other links complete each cell to four layers, so that each is a candidate only with link.
++  task automatic write_at_sync(logic [3:0] value, int delta, int link, int column);
++    longint sync_edge;
++    longint start_edge;
++    wait_sync_window();
++    sync_edge = next_edge() + 12;
++    if (axi_edge_at(sync_edge) != (delta % 2 == 0)) sync_edge++;
++    start_edge = sync_edge + delta - write_latency;
++    if (start_edge < next_edge()) fail($sformatf("write for edge %0d cannot start at %0d", sync_edge + delta, start_edge));
++    note($sformatf("link %0d set to %0d by a write %0d edges after the sync at %0d", link, value[link], delta, sync_edge));
++    while (next_edge() <= sync_edge + 8) begin
++      if (next_edge() == start_edge) begin
++        fork
++          axi_write(ADDR_LINK_ENABLE, value);
++        join_none
++      end
++      case (next_edge() - sync_edge)
++        -6: other_links_cell(link, column, 8);
++        -1: put_stub(link, cell_stub(link, column, 8));
++        0: begin
++          next_sync = 1'b1;
++          put_stub(link, cell_stub(link, column, 12));
++        end
++        2: other_links_cell(link, column, 12);
++        6: put_four_link_cell(column, 16);
++        default: ;
++      endcase
++      tick();
++    end
++    while (write_busy) tick();
++    if (last_write_edge != sync_edge + delta) begin
++      fail($sformatf("write handshake at %0d, planned %0d for the sync at %0d", last_write_edge, sync_edge + delta, sync_edge));
++    end
++  endtask
++
++  task automatic test_link_boundary();
++    int deltas [7] = '{-2, 0, 2, -3, -1, 1, 3};
++    int link;
++    logic [3:0] old_enable;
++    logic [3:0] new_enable;
++    int ignored;
++    start_run();
++    ignored = model.total_ignored_stubs;
++    measure_write_latency();
++    configure_layers(0, 5, 512, 0);
++    for (int direction = 0; direction < 2; direction++) begin
++      for (int turn = 0; turn < 7; turn++) begin
++        link = (turn + direction) % NUM_LINKS;
++        old_enable = direction ? all_but(link) : 4'hf;
++        new_enable = direction ? 4'hf : all_but(link);
++        axi_write(ADDR_LINK_ENABLE, old_enable);
++        sync_event();
++        write_at_sync(new_enable, deltas[turn], link, 2 + 4 * turn + direction);
++        axi_read(ADDR_LINK_ENABLE);
++      end
++    end
++    axi_write(ADDR_LINK_ENABLE, 4'hf);
++    close_and_drain();
++    for (int link = 0; link < NUM_LINKS; link++) axi_read(ADDR_STUB_OVERFLOW + 4 * link);
++    require(model.total_ignored_stubs - ignored == 3 * 7, "two stubs ignored after each disabling write and one before each enabling write");
++  endtask
++
++  task automatic test_link_overflow();
++    longint planned;
++    int overflows;
++    start_run();
++    measure_write_latency();
++    configure_layers(0, 5, 512, 0);
++    overflows = model.total_overflow_stubs;
++
++    // 64 stubs on link 2, of which stub 10 completes a four-link cell
++    sync_event();
++    for (int slot = 0; slot < MAX_STUBS; slot++) begin
++      if (slot == 10) begin
++        put_four_link_cell(5, 9);
++      end else begin
++        put_stub(2, random_stub());
++        if (slot % 4 == 0) put_stub(slot % 8 == 0 ? 0 : 3, random_stub());
++      end
++      idle(3);
++    end
++
++    // link 2 disabled by a write whose handshake is at the edge that samples the 65th stub
++    while (axi_clk !== 1'b1) tick();
++    planned = next_edge() + write_latency;
++    fork
++      axi_write(ADDR_LINK_ENABLE, all_but(2));
++    join_none
++    while (next_edge() < planned) tick();
++    put_stub(2, random_stub());
++    put_stub(1, random_stub());
++    tick();
++    for (int slot = 0; slot < 5; slot++) begin
++      put_stub(2, random_stub());
++      tick();
++    end
++    while (write_busy) tick();
++    if (last_write_edge != planned) fail($sformatf("write handshake at %0d, planned %0d", last_write_edge, planned));
++    idle(4);
++    axi_read(ADDR_STUB_OVERFLOW + 8);
++    axi_read(ADDR_LINK_ENABLE);
++    require(model.total_overflow_stubs - overflows == 6, "stubs 65 to 70 on link 2 dropped after the write");
++
++    // the next event has link 2 disabled, and 70 stubs there count nothing
++    sync_event();
++    put_four_link_cell(5, 9);
++    tick();
++    for (int slot = 0; slot < MAX_STUBS + 6; slot++) begin
++      put_stub(2, random_stub());
++      if (slot % 3 == 0) put_stub(slot % 2, random_stub());
++      tick();
++    end
++    idle(4);
++    axi_read(ADDR_STUB_OVERFLOW + 8);
++    axi_write(ADDR_LINK_ENABLE, 4'hf);
++    close_and_drain();
++    for (int link = 0; link < NUM_LINKS; link++) axi_read(ADDR_STUB_OVERFLOW + 4 * link);
++    require(model.total_overflow_stubs - overflows == 6, "no overflow on link 2 once disabled");
++  endtask
++
++  task automatic test_link_all_off();
++    int ignored;
++    int overflows;
++    start_run();
++    ignored = model.total_ignored_stubs;
++    configure_layers(0, 5, 512, 0);
++    axi_write(ADDR_LINK_ENABLE, 32'hffff_fff0);
++    for (int round = 0; round < 2; round++) begin
++      // stubs with no open event are counted, though every link is disabled
++      axi_read(ADDR_LINK_ENABLE);
++      overflows = model.total_overflow_stubs;
++      for (int slot = 0; slot < 6; slot++) begin
++        for (int link = 0; link < NUM_LINKS; link++) if ((slot + link) % 2 == 0) put_stub(link, random_stub());
++        tick();
++      end
++      idle(2);
++      for (int link = 0; link < NUM_LINKS; link++) axi_read(ADDR_STUB_OVERFLOW + 4 * link);
++      require(model.total_overflow_stubs - overflows == 12, "stubs before the first sync counted with every link disabled");
++
++      // two events with every link disabled, from a stub in the sync's own cycle on
++      for (int number = 0; number < 2; number++) begin
++        wait_sync_window();
++        put_four_link_cell(3 + 8 * number, 6);
++        sync_event();
++        link_traffic(number, 2 + number, 10 + 8 * number);
++        flood(16);
++      end
++      axi_write(ADDR_LINK_ENABLE, 4'hf);
++      close_and_drain();
++      for (int link = 0; link < NUM_LINKS; link++) axi_read(ADDR_STUB_OVERFLOW + 4 * link);
++      for (int bank = 0; bank < NUM_BANKS; bank++) axi_read(ADDR_DROP_COUNT + 4 * bank);
++
++      // a core reset leaves the register as it is
++      if (round == 0) begin
++        axi_write(ADDR_LINK_ENABLE, 0);
++        core_reset_pulse(2);
++        wait_core_release();
++      end
++    end
++    require(model.total_ignored_stubs - ignored >= 4 * (2 * (MAX_STUBS + 6) + 16 * NUM_LINKS), "every stub ignored in the disabled events");
++  endtask
++
++  task automatic test_link_reenable();
++    int overflows;
++    int ignored;
++    start_run();
++    configure_layers(0, 5, 512, 0);
++    for (int link = 0; link < NUM_LINKS; link++) begin
++      axi_write(ADDR_LINK_ENABLE, all_but(link));
++      sync_event();
++      link_traffic(link, (link + 2) % NUM_LINKS, 3 + 6 * link);
++      // enabled again during the event, which keeps the link disabled
++      axi_write(ADDR_LINK_ENABLE, 4'hf);
++      axi_read(ADDR_LINK_ENABLE);
++      ignored = model.total_ignored_stubs;
++      four_link_cell(3 + 6 * link, 28);
++      for (int slot = 0; slot < MAX_STUBS + 6; slot++) begin
++        put_stub(link, random_stub());
++        tick();
++      end
++      idle(2);
++      axi_read(ADDR_STUB_OVERFLOW + 4 * link);
++      require(model.total_ignored_stubs - ignored == MAX_STUBS + 7, "the link disabled to the end of its event");
++
++      // the next event takes the link again, with indices from 0 and an overflow after 64
++      overflows = model.total_overflow_stubs;
++      sync_event();
++      link_traffic((link + 1) % NUM_LINKS, link, 4 + 6 * link);
++      require(model.total_overflow_stubs - overflows >= 6, "the link overflows again once enabled");
++    end
++
++    // an AXI reset enables every link
++    axi_write(ADDR_LINK_ENABLE, 32'h0000_0005);
++    sync_event();
++    link_traffic(1, 0, 8);
++    axi_reset_pulse(4);
++    wait_axi_release();
++    axi_read(ADDR_LINK_ENABLE);
++    sync_event();
++    link_traffic(3, 1, 14);
++
++    // an event accepted during an AXI reset takes every link
++    axi_write(ADDR_LINK_ENABLE, 0);
++    wait_sync_window();
++    idle(2);
++    while (axi_clk !== 1'b0) tick();
++    assert_axi_reset();
++    tick();
++    tick();
++    next_sync = 1'b1;
++    put_four_link_cell(20, 11);
++    tick();
++    tick();
++    axi_rst_n <= 1'b1;
++    four_link_cell(21, 12);
++    wait_axi_release();
++    axi_read(ADDR_LINK_ENABLE);
++    link_traffic(2, 3, 24);
++    close_and_drain();
++    for (int link = 0; link < NUM_LINKS; link++) axi_read(ADDR_STUB_OVERFLOW + 4 * link);
++  endtask
++
++  // the five link enable runs in one simulation, for the run count of sign-off's bench
++  task automatic test_links();
++    test_link_alone();
++    restart_run();
++    test_link_boundary();
++    restart_run();
++    test_link_overflow();
++    restart_run();
++    test_link_all_off();
++    restart_run();
++    test_link_reenable();
++  endtask
++
+   // run selection
+ 
+   initial begin
+@@ -1909,6 +2252,12 @@ module htf_tb;
+       "axi_reset": test_axi_reset();
+       "reset_both": test_reset_both();
+       "random": test_random();
++      "link_alone": test_link_alone();
++      "link_boundary": test_link_boundary();
++      "link_overflow": test_link_overflow();
++      "link_all_off": test_link_all_off();
++      "link_reenable": test_link_reenable();
++      "links": test_links();
+       default: fail($sformatf("no run named %s", test_name));
+     endcase
+ 
