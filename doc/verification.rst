@@ -188,6 +188,55 @@ a larger count carries it past 65535. ``DROP_COUNT`` (up to 15 at one edge) and
 one step, so the saturation and readout runs fail on such a counter, which the
 stub overflow and sync error counters cannot show.
 
+Release 1.1 runs
+----------------
+
+The model of release 1.1 holds ``LINK_ENABLE``, copies it into each event at
+the accepted sync and ignores a stub on a link that the event disabled. The
+patch of release 1.1 (``eco/link_enable.patch``) adds five runs and changes
+one line of the release 1.0 runs: ``config`` writes 0xF to ``LINK_ENABLE``
+once after its sweep of the register map, so that its later checks see every
+link. Sign-off takes at most twelve bench runs, so its bench runs the five
+together as ``links``, with both resets between them. Each can still be run
+alone.
+
+=============  ======================================================  =======================
+Run            Stimulus                                                Finding or rule
+=============  ======================================================  =======================
+link_alone     reset value, data and strobe rules, address bits 1:0,   each link disabled,
+               a read and a write at one edge, then each link          register map
+               disabled alone for an event with traffic on all links
+               (70 stubs on the disabled link, 16 of them flooding
+               bank 8), then an event with every link enabled
+link_boundary  a write with its handshake one ``axi_clk`` edge         E1, the boundary of
+               before, at and after the edge that samples a sync, in   the event rule
+               both phases of ``axi_clk`` and both directions, with
+               the changed link's stubs in the cycle before the sync,
+               in its own cycle and 6 cycles later
+link_overflow  link 2 disabled by a write whose handshake is at the    the event keeps its
+               edge that samples its 65th stub, so stubs 65 to 70      value to its trailer
+               still overflow, count and flag, then an event with
+               link 2 off
+link_all_off   stubs before the first sync counted with every link     E2, all links off
+               off, two events with every link off and full traffic,
+               the same after a core reset
+link_reenable  a link re-enabled during an event (which keeps it off   re-enable, AXI reset
+               to its trailer), used again from index 0 with an
+               overflow after 64, then an AXI reset that restores
+               0xF and an event accepted during it
+=============  ======================================================  =======================
+
+Every run of release 1.0 and the five new ones pass in both simulators. The
+five new runs, ``links`` and ``config`` have passed with seeds 1 to 40 in the
+two-state simulator, and the five new runs with seeds 1 to 5 in the
+four-state simulator. Nineteen copies of the RTL, each with one fault in the
+new logic, were run through every run in the four-state simulator. Seventeen
+were caught. Two cannot be seen at the ports and were not caught: disabled
+stubs written to the stub store (no cell of that event points to them, and a
+later event rewrites each entry first), and disabled stubs counted into the
+stub index while the count and the flag stay gated (the index restarts at the
+next sync).
+
 Unit tests
 ----------
 
