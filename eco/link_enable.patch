@@ -1,19 +1,20 @@
 diff --git a/design.json b/design.json
-index 82956b9..7158a4c 100644
+index 82956b9..4af43d7 100644
 --- a/design.json
 +++ b/design.json
-@@ -59,7 +59,8 @@
+@@ -59,7 +59,9 @@
        "+test=core_reset",
        "+test=axi_reset",
        "+test=reset_both",
 -      "+test=random"
 +      "+test=random",
-+      "+test=links"
++      "+test=links",
++      "+test=banks"
      ],
      "seconds": 20,
      "timescale": "1ns/1ps"
 diff --git a/model/htf_model_pkg.sv b/model/htf_model_pkg.sv
-index a2d5b32..fe4cf65 100644
+index a2d5b32..30177e4 100644
 --- a/model/htf_model_pkg.sv
 +++ b/model/htf_model_pkg.sv
 @@ -30,6 +30,7 @@ package htf_model_pkg;
@@ -40,7 +41,15 @@ index a2d5b32..fe4cf65 100644
      int bend_scale [NUM_LAYERS];
      int bend_tol [NUM_LAYERS];
  
-@@ -312,6 +315,7 @@ package htf_model_pkg;
+@@ -278,6 +281,7 @@ package htf_model_pkg;
+     int counter [NUM_COUNTERS];
+     int pending_count [NUM_COUNTERS][8];
+     longint clear_edge [NUM_COUNTERS];
++    int clear_count [NUM_COUNTERS];
+ 
+     // candidate overflow while a readout may still add to it
+     bit cand_window;
+@@ -312,6 +316,7 @@ package htf_model_pkg;
      int total_events;
      int total_candidates;
      int total_overflow_stubs;
@@ -48,7 +57,7 @@ index a2d5b32..fe4cf65 100644
      int max_readout_cycles;
  
      function new();
-@@ -334,11 +338,13 @@ package htf_model_pkg;
+@@ -334,11 +339,13 @@ package htf_model_pkg;
        total_events = 0;
        total_candidates = 0;
        total_overflow_stubs = 0;
@@ -62,7 +71,27 @@ index a2d5b32..fe4cf65 100644
        for (int layer = 0; layer < NUM_LAYERS; layer++) begin
          bend_scale[layer] = scale_reset(layer);
          bend_tol[layer] = tol_reset(layer);
-@@ -489,6 +495,8 @@ package htf_model_pkg;
+@@ -355,6 +362,7 @@ package htf_model_pkg;
+       for (int index = 0; index < NUM_COUNTERS; index++) begin
+         counter[index] = 0;
+         clear_edge[index] = -1;
++        clear_count[index] = 0;
+         for (int slot = 0; slot < 8; slot++) pending_count[index][slot] = 0;
+       end
+       cand_window = 1'b0;
+@@ -388,7 +396,10 @@ package htf_model_pkg;
+       bit clear;
+       for (int index = 0; index < NUM_COUNTERS; index++) begin
+         clear = (clear_edge[index] == cycle);
+-        if (clear) clear_edge[index] = -1;
++        if (clear) begin
++          clear_edge[index] = -1;
++          clear_count[index] = pending_count[index][cycle % 8];
++        end
+         counter[index] = saturate((clear ? 0 : counter[index]) + pending_count[index][cycle % 8]);
+         pending_count[index][cycle % 8] = 0;
+         if (index == COUNTER_CAND && cand_window) update_cand_window(clear);
+@@ -489,6 +500,8 @@ package htf_model_pkg;
          options.push_back(32'(NUM_COLUMNS) | (32'(NUM_BANKS) << 8));
        end else if (offset == ADDR_THRESHOLD) begin
          options.push_back(32'(threshold));
@@ -71,7 +100,7 @@ index a2d5b32..fe4cf65 100644
        end else if (offset >= ADDR_BEND_SCALE && offset < ADDR_BEND_SCALE + 4 * NUM_LAYERS) begin
          options.push_back(32'(bend_scale[(offset - ADDR_BEND_SCALE) / 4]));
        end else if (offset >= ADDR_BEND_TOL && offset < ADDR_BEND_TOL + 4 * NUM_LAYERS) begin
-@@ -515,6 +523,10 @@ package htf_model_pkg;
+@@ -515,6 +528,10 @@ package htf_model_pkg;
          threshold = int'(data);
          return RESP_OKAY;
        end
@@ -82,7 +111,7 @@ index a2d5b32..fe4cf65 100644
        if (offset >= ADDR_BEND_SCALE && offset < ADDR_BEND_SCALE + 4 * NUM_LAYERS) begin
          bend_scale[(offset - ADDR_BEND_SCALE) / 4] = int'(data[9:0]);
          return RESP_OKAY;
-@@ -631,7 +643,7 @@ package htf_model_pkg;
+@@ -631,7 +648,7 @@ package htf_model_pkg;
        if (open_event == null) return 0;
        clear_requests();
        for (int link = 0; link < NUM_LINKS; link++) begin
@@ -91,7 +120,7 @@ index a2d5b32..fe4cf65 100644
        end
        for (int bank = 0; bank < NUM_BANKS; bank++) begin
          free = QUEUE_DEPTH - bank_queue[bank].items.size();
-@@ -750,6 +762,7 @@ package htf_model_pkg;
+@@ -750,6 +767,7 @@ package htf_model_pkg;
          open_event = new(event_count);
          open_event.open_cycle = cycle;
          open_event.threshold = threshold;
@@ -99,7 +128,7 @@ index a2d5b32..fe4cf65 100644
          for (int layer = 0; layer < NUM_LAYERS; layer++) begin
            open_event.bend_scale[layer] = bend_scale[layer];
            open_event.bend_tol[layer] = bend_tol[layer];
-@@ -764,6 +777,11 @@ package htf_model_pkg;
+@@ -764,6 +782,11 @@ package htf_model_pkg;
        clear_requests();
        for (int link = 0; link < NUM_LINKS; link++) begin
          if (!valid[link]) continue;
@@ -285,7 +314,7 @@ index e86b263..65584b6 100644
      .overflow_count     (overflow_count),
      .cand_overflow_count(cand_overflow_count),
 diff --git a/tb/htf_tb.sv b/tb/htf_tb.sv
-index 4465e3c..4d40ee1 100644
+index 4465e3c..83d1e11 100644
 --- a/tb/htf_tb.sv
 +++ b/tb/htf_tb.sv
 @@ -981,6 +981,7 @@ module htf_tb;
@@ -296,7 +325,19 @@ index 4465e3c..4d40ee1 100644
      read_all_registers();
  
      // each event keeps its own threshold and constants
-@@ -1828,6 +1829,348 @@ module htf_tb;
+@@ -1122,6 +1123,11 @@ module htf_tb;
+     end
+   endtask
+ 
++  // the clear left the count of its own edge
++  function automatic bit clear_counted(int index);
++    return model.clear_count[index] > 0;
++  endfunction
++
+   task automatic test_counters();
+     start_run();
+     measure_write_latency();
+@@ -1828,6 +1834,516 @@ module htf_tb;
      require(requests_held > 0, "a request presented while its channel's response was pending");
    endtask
  
@@ -642,10 +683,186 @@ index 4465e3c..4d40ee1 100644
 +    test_link_reenable();
 +  endtask
 +
++  // bank queues and scanners, bank by bank
++
++  // four links fill the queue of the bank to 7 entries, then the stub of link drops its write to the
++  // upper row. a ninth write follows, so that the next trial starts one queue entry further on.
++  task automatic single_drop(int bank, int link, int column);
++    for (int index = 0; index < NUM_LINKS; index++) begin
++      put_stub(index, (index < 3) ? pair_stub(index, 2 * bank, 4 * index) : cell_stub(index, 2 * bank, 4 * index));
++    end
++    tick();
++    put_stub(link, pair_stub(link, column, 20));
++    tick();
++    idle(10);
++    put_stub(0, cell_stub(0, 2 * bank, 28));
++    tick();
++  endtask
++
++  // layer 5 stubs of the links below link, with count writes in total to the even column of the bank
++  task automatic lower_writes(int bank, int link, int count);
++    for (int index = 0; index < link && count > 0; index++) begin
++      put_stub(index, (count >= 2) ? pair_stub(5, 2 * bank, 2 + 3 * index) : cell_stub(5, 2 * bank, 2 + 3 * index));
++      count -= (count >= 2) ? 2 : 1;
++    end
++  endtask
++
++  // rows 15 and 16 of column 2 * bank and rows 16 and 17 of the next column, with bend_scale 512 and bend_tol 1
++  function automatic logic [63:0] quad_stub(int layer, int bank);
++    return make_stub(layer, 2 * bank - NUM_COLUMNS / 2, 4095, 1024 - (2 * bank + 1 - NUM_COLUMNS / 2) * phi_step(4095),
++                     random_z(), random_reserved());
++  endfunction
++
++  function automatic bit quad_requests(logic [63:0] word, int bank);
++    int columns [$];
++    int rows [$];
++    int even;
++    int odd;
++    even = 0;
++    odd = 0;
++    stub_cells(word, 512, 1, columns, rows);
++    foreach (columns[item]) begin
++      if (columns[item] == 2 * bank) even++;
++      if (columns[item] == 2 * bank + 1) odd++;
++    end
++    return even == 2 && odd == 2;
++  endfunction
++
++  task automatic test_banks();
++    int drops;
++    logic [63:0] word;
++
++    start_run();
++    configure_layers(0, 3, 512, 0);
++
++    // the only drop of an event, for each bank, link, column and event half. each trial moves the queue
++    // head on by one entry, so the trials of a bank drop at every queue position.
++    for (int bank = 0; bank < NUM_BANKS; bank++) begin
++      for (int link = 0; link < NUM_LINKS; link++) begin
++        for (int trial = 0; trial < 4; trial++) begin
++          sync_event();
++          drops = model.total_drops;
++          single_drop(bank, link, 2 * bank + trial / 2);
++          require(model.total_drops == drops + 1 && model.open_event.dropped,
++                  $sformatf("one drop in bank %0d from link %0d", bank, link));
++        end
++      end
++    end
++
++    // drops from every link in every bank early in an event, after an event with none. the event before
++    // is read out after the drops, so a drop flagged in the wrong half shows in its trailer.
++    for (int round = 0; round < 4; round++) begin
++      sync_event();
++      while ((model.open_event.number + 1) % 2 != round % 2) sync_event();
++      sync_event();
++      drops = model.total_drops;
++      for (int bank = 0; bank < NUM_BANKS; bank++) begin
++        for (int link = 0; link < NUM_LINKS; link++) put_stub(link, pair_stub(link, 2 * bank, 4 * link));
++        tick();
++        for (int link = 0; link < NUM_LINKS; link++) put_stub(link, pair_stub(link, 2 * bank + round / 2, 20 + 2 * link));
++        tick();
++      end
++      require(model.total_drops == drops + 8 * NUM_BANKS, "eight drops in every bank");
++    end
++
++    // each link writes four cells of every bank with one stub, after 0 to 4 writes of the links below it
++    // in the same cycle. layer 4 comes from link 0 again, so that a cell that lost one write is still a
++    // candidate and no longer a duplicate of the row below.
++    configure_layers(0, 4, 512, 1);
++    configure_layers(5, 5, 512, 0);
++    for (int ahead = 0; ahead <= 4; ahead++) begin
++      for (int half = 0; half < 2; half++) begin
++        sync_event();
++        drops = model.total_drops;
++        for (int bank = half; bank < NUM_BANKS; bank += 2) begin
++          for (int layer = 0; layer < 5; layer++) begin
++            word = quad_stub(layer, bank);
++            require(quad_requests(word, bank), $sformatf("two writes in each column of bank %0d", bank));
++            lower_writes(bank, layer % NUM_LINKS, ahead);
++            put_stub(layer % NUM_LINKS, word);
++            idle(9);
++          end
++        end
++        require(model.total_drops == drops, "four-write stubs without drops");
++      end
++    end
++
++    // duplicates in rows 1 of both columns of every bank
++    configure_layers(0, 4, 512, 0);
++    sync_event();
++    for (int bank = 0; bank < NUM_BANKS; bank++) begin
++      for (int column = 2 * bank; column < 2 * bank + 2; column++) begin
++        for (int link = 0; link < NUM_LINKS; link++) put_stub(link, pair_stub(link, column, 0));
++        idle(9);
++      end
++    end
++
++    // row 31 of each odd column, then row 0 of each even column in the next event with the same
++    // links and indices. the scanner reads the first after the second, and the two words are equal.
++    for (int top = 1; top >= 0; top--) begin
++      sync_event();
++      for (int bank = 0; bank < NUM_BANKS; bank++) begin
++        for (int link = 0; link < NUM_LINKS; link++) put_stub(link, cell_stub(link, 2 * bank + top, top ? 31 : 0));
++        tick();
++      end
++    end
++    close_and_drain();
++    require(model.total_drops == 4 * NUM_BANKS * NUM_LINKS + 4 * 8 * NUM_BANKS, "no drops outside the drop trials");
++    require(model.seen_duplicates >= 5 * NUM_BANKS, "duplicates in every bank");
++    counter_clears();
++  endtask
++
++  // every drop and overflow counter cleared at an edge at which it counts
++  task automatic counter_clears();
++    // every drop counter cleared at an edge that counts
++    configure_layers(0, 3, 512, 7);
++    for (int first = 0; first < NUM_BANKS; first += 4) begin
++      sync_event();
++      fork
++        repeat (MAX_STUBS) begin
++          for (int link = 0; link < NUM_LINKS; link++) put_stub(link, drop_stub(link));
++          tick();
++        end
++        begin
++          repeat (12) @(negedge clk);
++          for (int bank = first; bank < first + 4; bank++) begin
++            clear_at_phase(ADDR_DROP_COUNT + 4 * bank, bank % 2, 0);
++            require(clear_counted(COUNTER_DROP + bank), $sformatf("drop in bank %0d at the edge of its clear", bank));
++          end
++        end
++      join
++      idle(8);
++      for (int bank = first; bank < first + 4; bank++) axi_read(ADDR_DROP_COUNT + 4 * bank);
++    end
++
++    // every overflow counter cleared at an edge that counts
++    sync_event();
++    flood(MAX_STUBS);
++    fork
++      flood(60);
++      begin
++        repeat (4) @(negedge clk);
++        for (int link = 0; link < NUM_LINKS; link++) begin
++          clear_at_phase(ADDR_STUB_OVERFLOW + 4 * link, link % 2, 0);
++          require(clear_counted(COUNTER_OVERFLOW + link), $sformatf("overflow on link %0d at the edge of its clear", link));
++        end
++      end
++    join
++    for (int link = 0; link < NUM_LINKS; link++) axi_read(ADDR_STUB_OVERFLOW + 4 * link);
++  endtask
++
    // run selection
  
    initial begin
-@@ -1909,6 +2252,12 @@ module htf_tb;
+@@ -1895,6 +2411,7 @@ module htf_tb;
+       "workload": max_cycles = 20000;
+       "readout": max_cycles = 70000;
+       "saturation": max_cycles = 150000;
++      "banks": max_cycles = 250000;
+       default: max_cycles = 60000;
+     endcase
+ 
+@@ -1909,6 +2426,13 @@ module htf_tb;
        "axi_reset": test_axi_reset();
        "reset_both": test_reset_both();
        "random": test_random();
@@ -655,6 +872,7 @@ index 4465e3c..4d40ee1 100644
 +      "link_all_off": test_link_all_off();
 +      "link_reenable": test_link_reenable();
 +      "links": test_links();
++      "banks": test_banks();
        default: fail($sformatf("no run named %s", test_name));
      endcase
  
