@@ -13,3 +13,17 @@ htf_sector,setup_slack_ns,0.023591
 htf_sector,synth_cells,73714
 htf_sector,timed_endpoints,74602
 htf_sector,wire_length_um,649441
+htf_sector_eco1,bench_readout_cycles,399
+htf_sector_eco1,cell_area_um2,13428.5
+htf_sector_eco1,core_area_um2,29863.6
+htf_sector_eco1,die_area_um2,31655.2
+htf_sector_eco1,excepted_endpoints,24
+htf_sector_eco1,exceptions,7
+htf_sector_eco1,hold_slack_ns,0.002939
+htf_sector_eco1,max_delays_ns,0.709
+htf_sector_eco1,period_ns,0.709
+htf_sector_eco1,power_mw,87.7272
+htf_sector_eco1,setup_slack_ns,0.023498
+htf_sector_eco1,synth_cells,73436
+htf_sector_eco1,timed_endpoints,74642
+htf_sector_eco1,wire_length_um,651616
