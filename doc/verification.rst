@@ -226,7 +226,24 @@ link_reenable  a link re-enabled during an event (which keeps it off   re-enable
                0xF and an event accepted during it
 =============  ======================================================  =======================
 
-Every run of release 1.0 and the five new ones pass in both simulators. The
+The patch also adds the run ``banks``, the twelfth and last that sign-off
+takes. Two draws of sign-off's mutants with other seeds (2 and 3) left 14
+mutants of release 1.0 logic alive, and ``banks`` was written against them:
+one drop alone in an event for every bank, link, column and half of the
+event, early drops from every link after an event without drops, stubs that
+make four writes to one bank with 0 to 4 writes of lower links in the same
+cycle, duplicate pairs in rows 0 and 1 of every bank, equal words in row 31 of
+an odd column and row 0 of the next even column in the next event, and a
+clear of every drop and overflow counter at an edge at which it counts. It
+catches eight of the 14. Of the other six, four cannot change any output
+(``htf_bank_queue.sv`` line 184 and the ``|occupied`` term of line 241,
+``htf_readout.sv`` lines 339 and 353), one acts only on the scan path
+(``htf_rf128x64.sv`` line 20, ``scan_en`` held at 0), and one shows only from
+a power-up head that is not one-hot, which no run can set
+(``htf_bank_queue.sv`` line 241, ``~rst_n``). With ``banks`` the draws of
+seeds 2 and 3 catch 28 and 29 of 30.
+
+Every run of release 1.0 and the six new ones pass in both simulators. The
 five new runs, ``links`` and ``config`` have passed with seeds 1 to 40 in the
 two-state simulator, and the five new runs with seeds 1 to 5 in the
 four-state simulator. Nineteen copies of the RTL, each with one fault in the

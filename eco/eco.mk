@@ -13,7 +13,7 @@ ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv tests/*.sv sim/*.v)
 
 .PHONY: eco eco-src eco-synth eco-layout eco-views eco-own-checks eco-paths
 
-eco: eco-layout eco-views
+eco: eco-synth eco-layout eco-views
 
 # the patched copy, with the design description pointing into it
 eco-src: $(ECO_SRC)/design.json
