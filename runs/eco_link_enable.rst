@@ -88,6 +88,35 @@ swaps of a like footprint allowed, which it did not need, then hold with a
 3 ps margin at FF for the ends that miss it, of which there were none. Its
 setup margin of 15 ps kept the changed paths clear of the flow's error.
 
+Layers that changed
+-------------------
+
+``make eco-layers`` compares the GDS of release 1.0 and 1.1 layer by layer
+(``scripts/compare_gds_layers.py``, an XOR of each flattened layer). The cells
+column counts the placed cells of each DEF that overlap the difference: in
+1.1 the new cells and the fillers laid again, in 1.0 the fillers that gave
+way.
+
+===========================================  ================  ===============  ==============
+Layers                                       XOR area (um2)    Cells, 1.1       Cells, 1.0
+===========================================  ================  ===============  ==============
+GCut, Active, LIG, LISD, SDT                 0.36 to 4.14      101              343 to 430
+GATE                                         0.0025            0                0
+SLVT, LVT (threshold implants)               13.2, 7.0         345, 125         468, 249
+V0, M1                                       0.53, 2.83        788, 101         1,086, 430
+M2 to M7, V1 to V6                           0.21 to 33.4      196 to 3,566     233 to 3,634
+pin labels of M1, M2, well and substrate     labels only       8 to 926         21 to 1,235
+V7, M8, V8, M9, Nselect, Pselect, fin, well  no difference     0                0
+===========================================  ================  ===============  ==============
+
+26 of the 43 layers differ. The base layers of the cells (Active, gate cut,
+local interconnect, threshold implants) changed, because release 1.0 has no
+spare cells and the 101 new cells were placed in the room of fillers.
+The power grid above M7 and the outline did not change. A change that must
+stay on the metal layers needs spare cells (or fillers that can be swapped for
+gate-array cells) placed before the layout is released, and would then touch
+only the via and metal layers from V0 up.
+
 What was not done
 -----------------
 
