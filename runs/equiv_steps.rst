@@ -60,7 +60,9 @@ clone_trees        4_global_place.v      5_clone_uncloned.v    7,161    proved (
 clone_registers    5_clone_uncloned.v    5_clone.v             332      no answer (2)     48
 =================  ====================  ====================  =======  ================  ======
 
-``make equiv-steps`` fails, because the clone step is not proved. In CI,
+The table above is the run of d07b80f. Release 1.1 proves the clone step as
+well (below), so ``make equiv-steps`` now passes. Before that, it failed
+because the clone step was not proved. In CI,
 ``equiv-steps-listed`` accepts that failure only where the clone step and its
 second half are the only steps left, both with no answer (exit 2), and the
 miss is listed in ``signoff/pending``. On the databases of commit e9cca7f the
@@ -147,3 +149,34 @@ Weaknesses and what was not tried
 * Not tried: hint files with pairing lines in a language that the checker
   takes, the two-way mode from reset, a larger share of the budget for the
   search than the budget itself gives, and budgets over 1,800 s.
+
+The clone step, proved
+----------------------
+
+The clone step proves once the golden is the cloned netlist and the
+candidate the netlist before the copies, in mode replace, with a hints file
+that pairs each of the 332 copies with its source from the clone stage's
+record (``tools/equiv_clone_hints.py``). In that direction every run of the
+netlist without copies is a run of the cloned one in which each copy powers
+up like its source, which is what the open-tool check assumes too. With the
+golden the other way round every mode still gives no answer, with or without
+the hints (``tools/equiv_steps_attempts.txt``). The checker takes the hints as
+data only, and proves the step without them as well. ``make equiv-steps`` at
+commit bc28577 (layout unchanged since d07b80f):
+
+::
+
+  clone_hinted     5_clone.v                  4_global_place.v               7161 exit 0          2 s
+  clone_trees      4_global_place.v           5_clone_uncloned.v             7161 exit 0          3 s
+  clone_registers_hinted 5_clone.v            5_clone_uncloned.v              332 exit 0          3 s
+  equiv-steps: every step proved or unchanged
+
+``make equiv-clone-hinted-bad`` wires the first copy's ``D`` to another
+register's input and must see the step refused (exit 1), with the copy named
+as the suspect in the split. A hints file with a wrong source is not refused,
+because the checker believes nothing in it, so the bad case changes the
+netlist. With this proof the chain from the RTL to the routed netlist is
+closed by the equivalence checker alone, and the listed miss of release 1.0
+is closed. The whole routed netlist against the RTL in one run still gives no
+answer.
+
