@@ -82,7 +82,8 @@ eco-views: eco-layout
 	  else rm $(ECO_DIR)/views.inputs.new; fi
 	$(ECO_MAKE) views
 
-# the layout checks of release 1.0 on the changed layout, the floorplan check
+# the layout checks of release 1.0 on the changed layout, and the latency and
+# four-state tests on the patched copy; the floorplan check
 # without the utilization target of the placement; their bad cases do not
 # depend on the layout and run with release 1.0's
 eco-own-checks: eco-views
@@ -95,6 +96,7 @@ eco-own-checks: eco-views
 	$(ECO_MAKE) compare-views
 	$(ECO_MAKE) check-scan SCAN_NETLIST=$(ECO_LAYOUT_DIR)/htf_sector.final.v
 	$(ECO_MAKE) stage-report STAGE_DB=11_eco CLOCK_TREE_BUILT=1
+	$(MAKE) -C $(ECO_SRC) -f $(abspath tools/sim.mk) latency xprop SIM_DIR=$(abspath $(ECO_DIR))/sim
 
 # the router must leave the change clean
 .PHONY: eco-route-check eco-equiv ci-eco
