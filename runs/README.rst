@@ -21,9 +21,16 @@ clone repair     500008e  32        GDS        +5.7      0       +5.0        15 
 8 threads        e9cca7f  32        GDS        +5.7      0       +5.0        23 on 23  0    19,259
 closure          d07b80f  32        GDS        +16.6     0       +4.8        29 on 28  0    19,221
 release 1.0      42628ab  32        GDS        +16.6     0       +4.8        29 on 28  0    19,221
+change trial     none     32        change     -96.3     -2,389  +5.7        none      0    not kept
+change           121e383  32        change     +15.1     0       +4.8        none      0    19,171
 ===============  =======  ========  =========  ========  ======  ==========  ========  ===  ========
 
-Detailed routing left no violation after any of the routed runs.
+Detailed routing left no violation after any of the routed runs. The change
+rows are the change's stages on the routed layout of release 1.0, whose
+incremental global route adds no overflow. The trial formed the accept once
+beside the event control, before the change's scripts were committed, and
+its repair stopped short (``eco_link_enable.rst``). The flow reports 19,160
+um2 for release 1.0 in the same measure as the change's 19,171.
 
 Records:
 
@@ -37,6 +44,9 @@ Records:
 * ``equiv_steps.rst``: the equivalence checker along the layout stages.
 * ``closure.rst``: the recorded sign-off pass under the frozen limits.
 * ``release.rst``: the release run of release 1.0.
+* ``eco_link_enable.rst``: the change of release 1.1 on the routed layout,
+  its cells, wires, moved paths and changed layers.
+* ``release_1_1.rst``: the release run of release 1.1, with both releases.
 * ``stage_report.rst``: the share of the period of each arithmetic stage.
 * ``clone_record.rst``: the cloned registers, their sinks and their proofs.
 * ``power_estimate.rst``: power and drop at the kit view's own power.
