@@ -274,3 +274,83 @@ wrong.
      - None: the register is new, and the interface document states that
        release 1.0 answers SLVERR there.
      - Run ``config`` on release 1.0 and ``link_alone`` on release 1.1.
+
+Release 1.2
+-----------
+
+Release 1.2 places spare cells into the routed layout of release 1.1, so
+that a later change can be made on V0 and the layers above alone. The plan
+was read against the requirements, the change record of release 1.1, the
+project's own checks and the sign-off configurations before the spare stage
+first ran, and its five findings are rows P1 to P5 (the ids S1 to S6 are
+taken above).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - A spare flop has its clock pin tied low. The clock tree check lists
+       every register clock pin and fails on one that neither clock
+       reaches, so about 150 spare flops stop CI and the release run.
+       Sign-off's constrained check may also read them as unclocked
+       endpoints.
+     - high
+     - The clock tree check leaves out a flop whose clock pin is on a tie
+       net and whose output is read by nothing, and fails on a flop with a
+       tied clock that drives logic. Sign-off's timing, constrained and
+       equiv checks run on a trial database of the spare stage before the
+       goals are set. If they refuse a tied clock, the spare clocks go to
+       the nearest ungated leaf, with the hold and skew cost recorded.
+     - ``check-clock`` on the layout of release 1.2,
+       ``check-clock-spare-bad``, and the trial sign-off of the spare
+       stage in the spare record.
+   * - P2
+     - The floorplan check takes every scan flop cell as a chain member, and
+       the chain record fails on a scan flop that is on no chain, so every
+       spare flop fails both. An exemption by name would also let a spare
+       that a later change puts to use stay off every chain.
+     - high
+     - The exemption is by connectivity (tied clock, unread output), so a
+       spare put to use must join a leaf and a chain.
+     - ``check-floorplan`` and ``check-scan`` on the layout of release 1.2,
+       and ``check-floorplan-spare-bad``.
+   * - P3
+     - The register pairing of the routed netlist against synthesis wants a
+       partner for every register, so each spare flop ends the equivalence
+       step with an unpaired register.
+     - medium
+     - A register whose clock is on a tie net and whose output is read by
+       nothing is left out of the pairing. A spare whose output is read
+       still fails.
+     - ``equiv-routed`` on the layout of release 1.2,
+       ``equiv-routed-spare-bad``, and sign-off's equiv check.
+   * - P4
+     - On a 20 um grid at most 65 points fall clear of the register files
+       and their halos, and a cell in the north gap between two banks lies
+       28.5 um from the nearest point, over the 25 um reach. The listed
+       kinds make 13 cells, not the 14 counted.
+     - medium
+     - An 18 um grid with a group in each macro-row gap wide enough for
+       one, and ``cells_added`` set from the counted plan before the stage
+       runs.
+     - ``check-spares`` (count by kind, reach of every placed cell, spread
+       of every group) and ``check-spares-bad`` (a group taken out).
+   * - P5
+     - The mix cannot repeat the kind of change that release 1.1 made. That
+       change needed SLVT x2 gates on each link's accept path and 38 repair
+       buffers to close a 62.5 ps miss. A metal-only change can swap no
+       threshold and add no buffer, and near a link's port register lie
+       only LVT gates and a few buffers.
+     - high
+     - Groups in the west band and beside the register block also carry
+       SLVT x2 forms of NOR2, INV and AO221 and a second buffer, every group
+       has a hold buffer, and the mix is accepted only when release 1.1's
+       change, made again on release 1.0 with the spares and nothing else,
+       closes setup at SS and hold at FF.
+     - The trial of the mix (``make spare-trial``) and its run record.
