@@ -21,3 +21,13 @@ define run_eco_stage
 	  || { tail -30 $(ECO_LAYOUT_DIR)/$(1).log; exit 1; }; \
 	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(ECO_LAYOUT_DIR)/stage_times.txt
 endef
+
+# the same in a folder of its own: $(1) stage, $(2) script, $(3) folder
+define run_change_stage
+	@mkdir -p $(3)
+	@echo "change stage $(1) in $(3)"
+	@start=$$(date +%s); \
+	  ECO_DIR=$(abspath $(3)) THREADS=$(LAYOUT_THREADS) laypnr -exit $(2) > $(3)/$(1).log 2>&1 \
+	  || { tail -30 $(3)/$(1).log; exit 1; }; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(3)/stage_times.txt
+endef
