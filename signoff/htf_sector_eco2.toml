@@ -20,12 +20,6 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 except = ["spare_*"]
 reason = "the spare cells are new: each group's gates and scan flops have every input on the group's tie-low or tie-high cell and drive nothing, so they change no function, and the spare flops' clock pins are tied, so they are no sinks of the clock tree"
 
-# the spare groups' outputs are static and read by nothing
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare cells have every input tied and their outputs unconnected until a metal-only change takes them"
-
 # targets from the counted plan: 72 groups of 16 cells on the 18 um grid, 16
 # of them with 9 more for late paths; only the tie nets are new
 [[goal]]
