@@ -3,7 +3,7 @@ CHECKS_DIR ?= build/checks
 CHECK_THREADS ?= 2
 CHECK_LEFS_ALL := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS)
 
-.PHONY: check-scan check-scan-bad check-clock check-clock-bad check-cells check-cells-bad \
+.PHONY: check-scan check-scan-bad check-clock check-clock-bad check-clock-spare-bad check-cells check-cells-bad \
   check-clones check-clones-bad stage-report-bad
 
 # netlist of the placed design, for the scan check until a routed one is given
@@ -127,6 +127,25 @@ check-clock-bad: scripts/check_clock_tree.tcl
 	  && grep -q '^  1 register clock pins are reached by neither clock' $(CHECKS_DIR)/check_clock_bad.log \
 	  && echo "check-clock-bad: refused as expected" \
 	  || { echo "check-clock-bad: the check did not refuse the bad case as expected"; exit 1; }
+
+# a spare flop read by a gate and a design flop with its clock tied high, beside
+# a true spare; with the two loads taken off, all three are spares and the check passes
+CLOCK_SPARE_BAD := $(CHECKS_DIR)/check_clock_spare_bad
+
+check-clock-spare-bad: scripts/check_clock_tree.tcl tests/cases/clock_spare_bad.def tests/cases/clock_spare_bad.sdc
+	@mkdir -p $(CHECKS_DIR)
+	@$(call clock_check,tests/cases/clock_spare_bad.def,tests/cases/clock_spare_bad.sdc,,$(CLOCK_SPARE_BAD).log); \
+	  test $$status -eq 1 \
+	  && grep -q '^  1 spare flops with a tied clock left out' $(CLOCK_SPARE_BAD).log \
+	  && grep -q '^  spare_g00_SDFHx1_1 has a tied clock and its output is read' $(CLOCK_SPARE_BAD).log \
+	  && grep -q '^  event_flag has a tied clock and its output is read' $(CLOCK_SPARE_BAD).log \
+	  && ! grep -q 'spare_g00_SDFHx1_0\|reached by neither clock\|^  [a-z_]*clk: ' $(CLOCK_SPARE_BAD).log \
+	  || { echo "check-clock-spare-bad: the check did not refuse the bad case as expected"; exit 1; }
+	@sed -e '/^- spare_read (/d' -e '/^- trk_valid (/d' tests/cases/clock_spare_bad.def > $(CLOCK_SPARE_BAD)_mended.def
+	@$(call clock_check,$(CLOCK_SPARE_BAD)_mended.def,tests/cases/clock_spare_bad.sdc,,$(CLOCK_SPARE_BAD)_mended.log); \
+	  test $$status -eq 0 && grep -q '^  3 spare flops with a tied clock left out' $(CLOCK_SPARE_BAD)_mended.log \
+	  || { echo "check-clock-spare-bad: the mended case does not pass with three spares"; exit 1; }
+	@echo "check-clock-spare-bad: refused as expected"
 
 # cells
 
