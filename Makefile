@@ -1,7 +1,7 @@
 # the size follows the rtl default unless given on the command line
 # the layout repeats exactly only at one thread count, so every build places and routes at this one
 LAYOUT_THREADS := 8
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
@@ -19,8 +19,8 @@ export LAYOUT_DIR := $(abspath $(LAYOUT_DIR))
 export NETLIST := $(abspath $(SYNTH_NETLIST))
 export SDC_FILE := $(abspath $(FUNC_SDC))
 
-.PHONY: place cts route eco gds views layout check-floorplan check-floorplan-bad picture runs-picture stage-report \
-  clean-layout FORCE
+.PHONY: place cts route eco gds views layout check-floorplan check-floorplan-bad check-floorplan-spare-bad \
+  check-scan-spare-bad check-spares check-spares-bad picture runs-picture stage-report clean-layout FORCE
 
 place: $(LAYOUT_DIR)/htf_sector.placed.def
 cts: $(LAYOUT_DIR)/8_clock_tree.odb
@@ -215,6 +215,85 @@ check-floorplan-bad:
 	  && echo "check-floorplan-bad: refused as expected" \
 	  || { echo "check-floorplan-bad: the check did not refuse the bad case as expected"; exit 1; }
 
+# a spare flop read by a gate and a flop with its clock tied high must fail, and
+# keep both off the chains, while a true spare is left out; with the two loads
+# taken off, all three are spares and the case passes
+FLOORPLAN_SPARE_BAD := $(LAYOUT_DIR)/check_floorplan_spare_bad
+FLOORPLAN_SPARE_ARGS := --routed --num-columns 14 --chains tests/cases/floorplan_bad_chains.txt \
+  --figures tests/cases/floorplan_bad.txt
+
+check-floorplan-spare-bad:
+	@mkdir -p $(LAYOUT_DIR)
+	@$(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) $(FLOORPLAN_SPARE_ARGS) --def tests/cases/floorplan_spare_bad.def \
+	  > $(FLOORPLAN_SPARE_BAD).log; status=$$?; cat $(FLOORPLAN_SPARE_BAD).log; \
+	  test $$status -eq 1 \
+	  && grep -q '^1 spare flops with a tied clock left out' $(FLOORPLAN_SPARE_BAD).log \
+	  && grep -q '^FAIL spare_g00_SDFHx1_1 has a tied clock and its output is read' $(FLOORPLAN_SPARE_BAD).log \
+	  && grep -q '^FAIL event_flag has a tied clock and its output is read' $(FLOORPLAN_SPARE_BAD).log \
+	  && grep -q '^FAIL 2 scan flops are on no chain' $(FLOORPLAN_SPARE_BAD).log \
+	  && grep -q '^check_floorplan: 3 failures' $(FLOORPLAN_SPARE_BAD).log \
+	  || { echo "check-floorplan-spare-bad: the check did not refuse the bad case as expected"; exit 1; }
+	@sed -e '/^ *- spare_read /d' -e '/^ *- trk_data\[0\] (/d' tests/cases/floorplan_spare_bad.def \
+	  > $(FLOORPLAN_SPARE_BAD)_mended.def
+	@$(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) $(FLOORPLAN_SPARE_ARGS) --def $(FLOORPLAN_SPARE_BAD)_mended.def \
+	  > $(FLOORPLAN_SPARE_BAD)_mended.log; status=$$?; \
+	  test $$status -eq 0 && grep -q '^3 spare flops with a tied clock left out' $(FLOORPLAN_SPARE_BAD)_mended.log \
+	  || { cat $(FLOORPLAN_SPARE_BAD)_mended.log; \
+	  echo "check-floorplan-spare-bad: the mended case does not pass with three spares"; exit 1; }
+	@echo "check-floorplan-spare-bad: refused as expected"
+
+# the chain table of check-scan must stop at the same two flops, given as a
+# netlist with a flop clocked by a constant, and pass once their loads are gone
+SCAN_SPARE_BAD := $(LAYOUT_DIR)/scan_spare_bad
+SCAN_SPARE_ARGS := --chains tests/cases/scan_spare_bad_chains.txt
+
+check-scan-spare-bad:
+	@mkdir -p $(LAYOUT_DIR)
+	@$(PYTHON) scripts/scan_chain_table.py $(SCAN_SPARE_ARGS) --netlist tests/cases/scan_spare_bad.v \
+	  --output $(SCAN_SPARE_BAD).svh > $(SCAN_SPARE_BAD).log 2>&1; status=$$?; cat $(SCAN_SPARE_BAD).log; \
+	  test $$status -eq 1 \
+	  && grep -q '2 scan flops have a tied clock and a read output: event_flag spare_g00_SDFHx1_1$$' $(SCAN_SPARE_BAD).log \
+	  || { echo "check-scan-spare-bad: the chain table took a flop with a tied clock that drives logic"; exit 1; }
+	@sed -e '/ reader_0 /d' -e 's/, \.QN(trk_valid)//' tests/cases/scan_spare_bad.v > $(SCAN_SPARE_BAD)_mended.v
+	@$(PYTHON) scripts/scan_chain_table.py $(SCAN_SPARE_ARGS) --netlist $(SCAN_SPARE_BAD)_mended.v \
+	  --output $(SCAN_SPARE_BAD)_mended.svh > $(SCAN_SPARE_BAD)_mended.log 2>&1; status=$$?; \
+	  test $$status -eq 0 && grep -q '^3 spare flops with a tied clock left out' $(SCAN_SPARE_BAD)_mended.log \
+	  || { cat $(SCAN_SPARE_BAD)_mended.log; \
+	  echo "check-scan-spare-bad: the mended case does not pass with three spares"; exit 1; }
+	@echo "check-scan-spare-bad: refused as expected"
+
+# spare groups of the routed layout: count by kind, ties, reach of every cell and
+# spread of every group; the layout of release 1.2 is named in eco/spare.mk, which
+# is read after this file
+SPARES_DEF ?= $(SPARE_LAYOUT_DIR)/htf_sector.final.def
+SPARES_MAX_REACH ?= 25
+SPARES_MAX_SPREAD ?= 12
+SPARES_ARGS = $(addprefix --lef ,$(CHECK_LEFS)) --mix eco/spare_mix.txt --max-reach $(SPARES_MAX_REACH) \
+  --max-spread $(SPARES_MAX_SPREAD)
+
+check-spares: $$(SPARES_DEF) scripts/check_spares.py eco/spare_mix.txt
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/check_spares.py $(SPARES_ARGS) --def $(SPARES_DEF) --report $(CHECKS_DIR)/spare_check.txt
+
+# a group taken out but for its ties and inverters leaves two cells beyond the
+# reach; a third flop of a group whose output is read and a hold buffer 10 um off
+# its group must fail too
+SPARES_BAD := $(CHECKS_DIR)/spare_check_bad
+
+check-spares-bad: scripts/check_spares.py eco/spare_mix.txt tests/cases/spares_bad.def
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(SPARES_BAD).txt
+	@$(PYTHON) scripts/check_spares.py $(SPARES_ARGS) --def tests/cases/spares_bad.def --report $(SPARES_BAD).txt \
+	  > $(SPARES_BAD).log 2>&1; status=$$?; cat $(SPARES_BAD).log; \
+	  test $$status -eq 1 \
+	  && grep -q '^FAIL u_far_0 at .* from the nearest complete group (g01), over the reach of 25' $(SPARES_BAD).txt \
+	  && grep -q '^complete groups  *2$$' $(SPARES_BAD).txt \
+	  && grep -q '^FAIL spare_g00_SDFHx1_2 has a tied clock and its output is read' $(SPARES_BAD).txt \
+	  && grep -q '^FAIL group g01 spreads .* um wide, over 12' $(SPARES_BAD).txt \
+	  && grep -q '^spare check failed: 3 failures' $(SPARES_BAD).txt \
+	  && echo "check-spares-bad: refused as expected" \
+	  || { echo "check-spares-bad: the check did not refuse the bad case as expected"; exit 1; }
+
 picture: $(LAYOUT_DIR)/placed.png
 
 # the README's picture of the routed layout, with the units in colour and the macros named,
@@ -264,7 +343,7 @@ EQUIV_ROUTED_ARGS = --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --tie 
 routed_equiv = $(PYTHON) scripts/register_equiv.py --reference $(1) --netlist $(2) $(EQUIV_ROUTED_ARGS) \
   --work $(3) > $(3).log 2>&1; status=$$?; cat $(3).log
 
-.PHONY: equiv-routed equiv-routed-bad equiv-clone-registers
+.PHONY: equiv-routed equiv-routed-bad equiv-routed-spare-bad equiv-clone-registers
 
 # the one stage that the equivalence checker gives no answer on, the copies of
 # the cloned registers, proved by the same open-tool check; the scan flops have
@@ -309,6 +388,29 @@ equiv-routed-bad: scripts/register_equiv.py $(EQUIV_BAD_REFERENCE) $(EQUIV_BAD_N
 	  || { echo "equiv-routed-bad: the check did not refuse the clone of the bad case"; exit 1; }
 	@echo "equiv-routed-bad: refused as expected"
 
+# a spare register read by a gate and a design register with its clock tied high
+# must be refused with exit 1; with the clock mended and the gate taken off, both
+# spares are left out and the case is proved
+EQUIV_SPARE_DIR := $(EQUIV_ROUTED_DIR)/spare_bad
+EQUIV_SPARE_NETLIST := tests/cases/equiv_spare_routed.v
+
+equiv-routed-spare-bad: scripts/register_equiv.py $(EQUIV_BAD_REFERENCE) $(EQUIV_SPARE_NETLIST)
+	@rm -rf $(EQUIV_SPARE_DIR)
+	@mkdir -p $(EQUIV_SPARE_DIR)
+	@$(call routed_equiv,$(EQUIV_BAD_REFERENCE),$(EQUIV_SPARE_NETLIST),$(EQUIV_SPARE_DIR)/case); \
+	  test $$status -eq 1 \
+	  && grep -q '^equivalence: 1 spare registers with a tied clock and no reader left out' $(EQUIV_SPARE_DIR)/case.log \
+	  && grep -q '^equivalence: spare_g00_SDFHx1_1 has a tied clock and its output is read' $(EQUIV_SPARE_DIR)/case.log \
+	  && grep -qF 'equivalence: u_transform.t2_valid$$_SDFF_PP0_ has a tied clock and its output is read' \
+	    $(EQUIV_SPARE_DIR)/case.log \
+	  || { echo "equiv-routed-spare-bad: the check did not refuse the registers with a tied clock"; exit 1; }
+	@sed -e 's/\.CLK(tie_high)/.CLK(clknet_0)/' -e '/ reader_0 /d' $(EQUIV_SPARE_NETLIST) > $(EQUIV_SPARE_DIR)/mended.v
+	@$(call routed_equiv,$(EQUIV_BAD_REFERENCE),$(EQUIV_SPARE_DIR)/mended.v,$(EQUIV_SPARE_DIR)/mended); \
+	  test $$status -eq 0 \
+	  && grep -q '^equivalence: 2 spare registers with a tied clock and no reader left out' $(EQUIV_SPARE_DIR)/mended.log \
+	  || { echo "equiv-routed-spare-bad: the mended case is not proved with two spares (exit $$status)"; exit 1; }
+	@echo "equiv-routed-spare-bad: refused as expected"
+
 # the register file's Liberty view without its power tables, for sign-off, which
 # adds the specification's estimate to each instance
 MACRO_POWER_LIB := build/macro/fakeregfile_128x64.lib
@@ -335,14 +437,15 @@ ci_step = start=$$(date +%s); $(2); status=$$?; \
 
 ci:
 	@mkdir -p build && rm -f $(CI_TIMES)
-	@$(call ci_step,all,$(MAKE) -j 6 --output-sync=target ci-function ci-early ci-layout ci-checks ci-equiv ci-eco)
+	@$(call ci_step,all,$(MAKE) -j 7 --output-sync=target ci-function ci-early ci-layout ci-checks ci-equiv ci-eco ci-spare)
 	@echo "ci: all steps passed"
 
 ci-built: $(MACRO_POWER_LIB)
 	@$(call ci_step,synthesis and layout,$(MAKE) -j 1 $(LAYOUT_DIR)/htf_sector.final.gds views)
 
+# the testbench of the release in hand, which runs on the patched copy
 ci-function: $(MACRO_POWER_LIB)
-	@$(call ci_step,function,$(CI_SIGNOFF) --only $(CI_FUNCTION_CHECKS) -j 4 --out build/signoff_function)
+	@$(call ci_step,function,$(MAKE) eco-src && $(SPARE_SIGNOFF) --only $(CI_FUNCTION_CHECKS) -j 4 --out build/signoff_function)
 
 ci-early: ci-built
 	@$(call ci_step,early sign-off,$(CI_SIGNOFF) --early $(LAYOUT_DIR)/htf_sector.placed.def --out build/signoff_early)
@@ -357,13 +460,15 @@ ci-checks: ci-built
 .PHONY: own-checks power-sources signoff
 
 own-checks:
-	$(MAKE) check-floorplan check-floorplan-bad
-	$(MAKE) check-clock CLOCK_DB=$(CI_FINAL_DB) CLOCK_SPEF=$(VIEWS_DIR)/htf_sector_ss.spef check-clock-bad
+	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-spare-bad
+	$(MAKE) check-clock CLOCK_DB=$(CI_FINAL_DB) CLOCK_SPEF=$(VIEWS_DIR)/htf_sector_ss.spef check-clock-bad \
+	  check-clock-spare-bad
 	$(MAKE) check-cells CELLS_DEF=$(LAYOUT_DIR)/htf_sector.final.def check-cells-bad
 	$(MAKE) check-clones CLONES_DB=$(CI_FINAL_DB) check-clones-bad
 	$(MAKE) stage-report-bad
 	$(MAKE) compare-views compare-views-bad
-	$(MAKE) check-scan SCAN_NETLIST=$(LAYOUT_DIR)/htf_sector.final.v check-scan-bad
+	$(MAKE) check-scan SCAN_NETLIST=$(LAYOUT_DIR)/htf_sector.final.v check-scan-bad check-scan-spare-bad
+	$(MAKE) check-spares-bad
 	$(MAKE) stage-report STAGE_DB=11_eco CLOCK_TREE_BUILT=1
 	$(MAKE) latency xprop sim-selftest
 
@@ -378,7 +483,7 @@ ci-equiv: ci-built
 	@$(call ci_step,equivalence by layout stage,$(MAKE) equiv-steps)
 	@$(call ci_step,register copies by open tools,$(MAKE) equiv-clone-registers)
 	@$(call ci_step,equivalence by stage bad cases,$(MAKE) equiv-steps-bad equiv-clone-hinted-bad)
-	@$(call ci_step,routed against synthesized by open tools,$(MAKE) equiv-routed equiv-routed-bad)
+	@$(call ci_step,routed against synthesized by open tools,$(MAKE) equiv-routed equiv-routed-bad equiv-routed-spare-bad)
 
 # the whole routed netlist against the rtl in one run, which gives no answer
 # (exit 2); outside CI, since the steps above make that proof
@@ -392,17 +497,34 @@ power-sources: $(LAYOUT_DIR)/htf_sector.final.def scripts/power_sources.tcl flow
 	  openroad -exit -no_init -no_splash scripts/power_sources.tcl > build/power_sources.log 2>&1 \
 	  || { tail -20 build/power_sources.log; exit 1; }
 
-# a clean rebuild to GDS, the whole sign-off and the own checks; outside CI
-# (SIGNOFF_ARGS=--record writes the run into runs/signoff.csv)
+# a clean rebuild of the three releases to GDS, then the whole sign-off and
+# the own checks of each, the three side by side; outside CI
+# (SIGNOFF_ARGS=--record writes the runs into runs/signoff.csv)
 SIGNOFF_ARGS ?=
+SIGNOFF_LOGS := build/signoff_logs
 
 signoff:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(CHECKS_DIR) $(ECO_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(CHECKS_DIR) $(ECO_DIR) $(SPARE_DIR) $(SIGNOFF_LOGS)
 	$(MAKE) layout views
 	$(MAKE) eco eco-route-check
+	$(MAKE) spare spare-route-check
 	$(MAKE) power-sources $(MACRO_POWER_LIB)
-	$(CI_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/htf_sector; status=$$?; \
-	  $(MAKE) own-checks || status=1; \
-	  $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/htf_sector_eco1 || status=1; \
-	  $(MAKE) eco-own-checks eco-equiv || status=1; exit $$status
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) -j 3 signoff-1.0 signoff-1.1 signoff-1.2; status=$$?; \
+	  tail -n 3 $(SIGNOFF_LOGS)/*.log; exit $$status
+
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+
+signoff-1.0:
+	$(CI_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/htf_sector > $(SIGNOFF_LOGS)/1.0.log 2>&1; \
+	  status=$$?; $(MAKE) own-checks >> $(SIGNOFF_LOGS)/1.0.log 2>&1 || status=1; exit $$status
+
+signoff-1.1:
+	$(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/htf_sector_eco1 > $(SIGNOFF_LOGS)/1.1.log 2>&1; \
+	  status=$$?; $(MAKE) eco-own-checks eco-equiv >> $(SIGNOFF_LOGS)/1.1.log 2>&1 || status=1; exit $$status
+
+signoff-1.2:
+	$(SPARE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/htf_sector_eco2 > $(SIGNOFF_LOGS)/1.2.log 2>&1; \
+	  status=$$?; $(MAKE) spare-own-checks spare-equiv >> $(SIGNOFF_LOGS)/1.2.log 2>&1 || status=1; exit $$status
 include eco/eco.mk
+include eco/spare.mk

@@ -124,15 +124,58 @@ foreach clock {clk axi_clk} {
   }
 }
 
+# a net held by a tie cell or a supply
+proc tied_net {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[$net getSigType] in {POWER GROUND}} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIE(LO|HI)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# pins and ports on the nets of an instance's outputs
+proc output_loads {inst} {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+  }
+  return $loads
+}
+
+# a spare flop has its clock on a tie net and an output that nothing reads;
+# a spare put to use must be on a clock leaf, so a tied clock with loads fails
 set unclocked 0
+set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {![dict exists $clocked [get_full_name $pin]]
-      && ![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  if {[dict exists $clocked [get_full_name $pin]]
+      || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {![tied_net [$iterm getNet]]} {
     incr unclocked
+  } elseif {[output_loads $inst] == 0} {
+    incr spares
+  } else {
+    lappend failures "[plain_name [$inst getName]] has a tied clock and its output is read"
   }
 }
 if {$unclocked > 0} {
   lappend failures "$unclocked register clock pins are reached by neither clock"
+}
+if {$spares > 0} {
+  puts "  $spares spare flops with a tied clock left out"
 }
 
 if {[llength $failures] > 0} {

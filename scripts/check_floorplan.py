@@ -76,7 +76,7 @@ def def_statements(lines, start):
 def read_def(path):
     with open(path) as handle:
         lines = handle.read().split("\n")
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "die": None, "dbu": None}
+    design = {"components": {}, "pins": {}, "nets": {}, "net_use": {}, "rows": [], "die": None, "dbu": None}
     for index, line in enumerate(lines):
         text = line.strip()
         if text.startswith("UNITS DISTANCE MICRONS"):
@@ -125,6 +125,8 @@ def read_def(path):
                 name = unescape(fields[1])
                 terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
                 design["nets"][name] = [(unescape(inst), unescape(pin)) for inst, pin in terms]
+                use = re.search(r"\+\s+USE\s+(\w+)", statement)
+                design["net_use"][name] = use.group(1) if use else "SIGNAL"
     for key in ("dbu", "die"):
         if design[key] is None:
             raise CheckError(f"{path}: no {key}")
@@ -434,6 +436,38 @@ class Checker:
                 return None
         return None
 
+    # a net held by a tie cell or a supply
+    def tied(self, net):
+        if net is None:
+            return False
+        if self.design["net_use"].get(net) in ("POWER", "GROUND"):
+            return True
+        for inst, pin in self.design["nets"].get(net, []):
+            component = self.design["components"].get(inst)
+            if component and re.match(r"TIE(LO|HI)", component["master"]) \
+                    and self.cells[component["master"]]["pins"].get(pin) == "OUTPUT":
+                return True
+        return False
+
+    # a spare flop has its clock on a tie net and outputs that nothing reads; a
+    # spare put to use must join a chain, so a tied clock with loads fails
+    def spare_flops(self, flops):
+        spares = set()
+        for flop in sorted(flops):
+            if not self.tied(self.net_of_pin.get((flop, "CLK"))):
+                continue
+            pins = self.cells[self.design["components"][flop]["master"]]["pins"]
+            read = False
+            for pin, direction in pins.items():
+                net = self.net_of_pin.get((flop, pin))
+                if direction == "OUTPUT" and net is not None:
+                    read = read or any(term != (flop, pin) for term in self.design["nets"][net])
+            if read:
+                self.fail(f"{flop} has a tied clock and its output is read")
+            else:
+                spares.add(flop)
+        return spares
+
     def check_scan(self):
         chain_count = int(self.setting("scan_chain_count"))
         if sorted(self.chains) != list(range(chain_count)) or chain_count != len(CHAIN_CLOCKS):
@@ -443,6 +477,7 @@ class Checker:
         clock_path = {"CLK": r"(ICG|BUF|INV|CKINV|HB)", "A": r"(BUF|INV|HB)"}
         repeater = {"A": r"(BUF|INV|HB)"}
         scan_flops = {name for name, c in self.design["components"].items() if c["master"].startswith("SDF")}
+        spares = self.spare_flops(scan_flops)
         seen = defaultdict(list)
         for chain, entry in sorted(self.chains.items()):
             if entry["length"] != len(entry["flops"]):
@@ -473,10 +508,12 @@ class Checker:
         for flop, chains in seen.items():
             if len(chains) > 1:
                 self.fail(f"{flop} is on chains {chains}")
-        missing = scan_flops - set(seen)
+        missing = scan_flops - spares - set(seen)
         if missing:
             self.fail(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
-        print(f"{len(self.chains)} chains, {len(seen)} of {len(scan_flops)} scan flops on them")
+        print(f"{len(self.chains)} chains, {len(seen)} of {len(scan_flops - spares)} scan flops on them")
+        if spares:
+            print(f"{len(spares)} spare flops with a tied clock left out")
 
     def run(self):
         if self.routed:

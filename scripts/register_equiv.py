@@ -16,6 +16,9 @@ INSTANCE = re.compile(r"\s*(" + IDENTIFIER + r")\s+(" + IDENTIFIER + r")\s*\((.*
 CONNECTION = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
 DECLARATION = re.compile(r"\s*(input|output|inout|wire)\s*(?:\[(\d+):(\d+)\])?\s*(.*)", re.S)
 REGISTER_POINTS = ("next_state", "clocked_on", "clear", "preset")
+TIE_CELL = re.compile(r"TIE(LO|HI)")
+CONSTANT = re.compile(r"\d*'[bhdo][0-9a-fA-FxzXZ_]+")
+NET_NAME = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?")
 
 
 class NoAnswer(Exception):
@@ -178,6 +181,8 @@ class Design:
         self.declarations = []
         self.logic = []
         self.instances = {}
+        self.cells = {}
+        self.outputs = set()
         self.widths = {}
         self.dropped = 0
         for statement in statements:
@@ -189,6 +194,8 @@ class Design:
                     width = abs(int(declared.group(2)) - int(declared.group(3))) + 1 if declared.group(2) else 1
                     for name in declared.group(4).split(","):
                         self.widths[plain(name.strip())] = width
+                        if declared.group(1) == "output":
+                            self.outputs.add(plain(name.strip()))
                 self.declarations.append(statement)
                 continue
             match = INSTANCE.fullmatch(statement)
@@ -201,6 +208,7 @@ class Design:
                     self.dropped += 1
                     continue
                 raise NoAnswer(f"{path}: the cell {cell} of {name} is in no library")
+            self.cells[name] = (cell, pins)
             if cell_kind(library[cell]) == "logic":
                 self.logic.append(statement)
             else:
@@ -317,6 +325,44 @@ def write_cell_models(library, used, path):
             out.write("endmodule\n")
 
 
+def net_names(expression):
+    return [plain(name) for name in NET_NAME.findall(CONSTANT.sub(" ", expression))]
+
+
+# a spare register has its clock on a tie net and outputs that nothing reads;
+# one put to use must be clocked, so a tied clock with loads is refused
+def tied_registers(design, library):
+    ties = set()
+    readers = set()
+    for name, (cell, pins) in design.cells.items():
+        for pin, net in pins.items():
+            if TIE_CELL.match(cell):
+                ties.update(net_names(net))
+            elif library[cell]["pins"].get(pin, {}).get("direction") != "output":
+                readers.update(net_names(net))
+    for statement in design.declarations:
+        if statement.split(None, 1)[0] == "assign":
+            readers.update(net_names(statement.split("=", 1)[1]))
+    readers.update(design.outputs)
+
+    spares = []
+    misused = []
+    for name, (cell, kind, pins) in design.instances.items():
+        if kind != "register":
+            continue
+        clocks = [pin for pin in net_names(library[cell]["ff"].get("clocked_on", "")) if pin in pins]
+        if not clocks or not all(CONSTANT.fullmatch(pins[pin].strip()) or set(net_names(pins[pin])) <= ties
+                                 for pin in clocks):
+            continue
+        outputs = [net for pin, net in pins.items()
+                   if library[cell]["pins"].get(pin, {}).get("direction") == "output" and net.strip()]
+        if any(net in readers or net.split("[")[0] in readers for net in net_names(" ".join(outputs))):
+            misused.append(name)
+        else:
+            spares.append(name)
+    return spares, misused
+
+
 def pair(reference, netlist, library, clone_suffix):
     clones = {}
     faults = []
@@ -382,6 +428,16 @@ def main():
     library = read_liberty(args.lib, used)
     reference = Design(args.reference, args.top, library, ties, args.drop_output, args.drop_cells)
     netlist = Design(args.netlist, args.top, library, ties, args.drop_output, args.drop_cells)
+    spares, misused = tied_registers(netlist, library)
+    for name in spares:
+        del netlist.instances[name]
+    if spares:
+        print(f"equivalence: {len(spares)} spare registers with a tied clock and no reader left out")
+    if misused:
+        for name in sorted(misused)[:20]:
+            print(f"equivalence: {name} has a tied clock and its output is read")
+        print(f"equivalence: FAIL, {len(misused)} registers with a tied clock drive logic")
+        return 1
     clones = pair(reference, netlist, library, args.clone_suffix)
 
     # a clone must load what its source loads in the reference

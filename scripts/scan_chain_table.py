@@ -9,6 +9,8 @@ BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]+)?\s*\)")
+TIE_CELL = re.compile(r"^TIE(LO|HI)")
+CONSTANT = re.compile(r"^\d*'[bh][01]$")
 
 
 class CheckError(Exception):
@@ -54,7 +56,7 @@ def read_record(path):
     return chains
 
 
-# cells with their pin nets, the loads of each net, and the nets that assign copies
+# cells with their pin nets, the loads of each net, the nets that assign copies, and the outputs
 def read_netlist(path):
     with open(path) as handle:
         text = re.sub(r"//[^\n]*|/\*.*?\*/", "", handle.read(), flags=re.S)
@@ -64,8 +66,12 @@ def read_netlist(path):
     body = text[text.index(";") + 1:text.rindex("endmodule")]
     cells = {}
     loads = defaultdict(list)
+    outputs = set()
     for statement in body.split(";"):
         statement = statement.strip()
+        declared = re.match(r"^output\b(\s*\[\d+:\d+\])?(.*)$", statement, re.S)
+        if declared:
+            outputs |= {plain(port) for port in declared.group(2).split(",")}
         if not statement or re.match(r"^(input|output|inout|wire)\b", statement):
             continue
         assign = re.match(r"^assign\s+(\\\S+|[^\s=]+)\s*=\s*(\\\S+|[^\s=]+)$", statement)
@@ -86,7 +92,32 @@ def read_netlist(path):
                 loads[connections[pin]].append((name, pin))
     if not cells:
         raise InputError(f"{path}: no cells")
-    return cells, loads
+    return cells, loads, outputs
+
+
+# a spare flop has its clock on a tie net and an output that nothing reads; a
+# spare put to use must join a chain, so a tied clock with loads stops the table
+def spare_flops(cells, loads, outputs):
+    ties = {net for cell in cells.values() if TIE_CELL.match(cell["master"]) for net in cell["pins"].values()}
+    users = defaultdict(int)
+    for cell in cells.values():
+        for net in cell["pins"].values():
+            users[net] += 1
+    spares = set()
+    misused = []
+    for name, cell in cells.items():
+        clock = cell["pins"].get("CLK")
+        if not SCAN_FLOP.match(cell["master"]) or clock is None or not (clock in ties or CONSTANT.match(clock)):
+            continue
+        net = cell["pins"].get("QN")
+        if net is None or (users[net] == 1 and net.split("[")[0] not in outputs
+                           and not any(load == "assign" for load, _ in loads.get(net, []))):
+            spares.add(name)
+        else:
+            misused.append(name)
+    if misused:
+        raise CheckError(f"{len(misused)} scan flops have a tied clock and a read output: {' '.join(sorted(misused))}")
+    return spares
 
 
 # scan inputs and scan outputs reached from a net through buffers and inverters, with their inversion
@@ -116,7 +147,7 @@ def chain_targets(net, cells, loads):
     return targets
 
 
-def trace(chains, cells, loads):
+def trace(chains, cells, loads, spares):
     table = {}
     listed = defaultdict(list)
     for chain, entry in sorted(chains.items()):
@@ -144,7 +175,7 @@ def trace(chains, cells, loads):
         # every flop of the kit's scan cells drives QN only, so each one inverts
         table[chain] = (entry["length"], (entry["length"] + inverters) % 2, inverters)
     for name, cell in cells.items():
-        if SCAN_FLOP.match(cell["master"]) and len(listed.get(name, [])) != 1:
+        if SCAN_FLOP.match(cell["master"]) and name not in spares and len(listed.get(name, [])) != 1:
             raise CheckError(f"scan flop {name} is on {len(listed.get(name, []))} chains")
     return table
 
@@ -157,8 +188,9 @@ def main():
     args = parser.parse_args()
     try:
         chains = read_record(args.chains)
-        cells, loads = read_netlist(args.netlist)
-        table = trace(chains, cells, loads)
+        cells, loads, outputs = read_netlist(args.netlist)
+        spares = spare_flops(cells, loads, outputs)
+        table = trace(chains, cells, loads, spares)
     except (OSError, InputError) as error:
         print(f"scan chain table: {error}", file=sys.stderr)
         return 2
@@ -175,6 +207,8 @@ def main():
         length, inverted, inverters = table[chain]
         print(f"chain {chain:2d}: {length:4d} flops, inverters on the links {inverters}, "
               f"scan_out {'inverted' if inverted else 'true'}")
+    if spares:
+        print(f"{len(spares)} spare flops with a tied clock left out")
     return 0
 
 
