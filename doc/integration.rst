@@ -400,6 +400,69 @@ inside the block, the one nearest the mean arrival at SS with the extracted
 wires, so they apply to timing with the netlist and parasitics of the block
 and not to the timing models.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 the block holds groups of spare cells on an 18 um grid, so
+that a later change of its function can be made on V0 and the via and metal
+layers above, while every layer below V0 stays as released. The mix of a
+group, its placement and its ties are given in *Specification of the HTF
+sector processor*, Spare cells.
+
+A change is made on the routed database of the last release, as release 1.1
+was made on that of release 1.0 (*Change record: LINK_ENABLE on the routed
+layout*). For each cell that it needs, the change takes the nearest free spare
+of that kind. The report of the spare check gives the place of every group
+with its free spares, and each spare is named after its group and kind
+(``spare_g07_NAND2x1_1``). A spare is free while its output is read by nothing
+and all its inputs are on its group's tie nets. On a late path the SLVT cells
+of a late group are taken first.
+
+=======  =====================================================================
+Step     Action
+=======  =====================================================================
+free     the spare's inputs are cut from its group's tie nets, and the tie
+         cells stay for the other spares of the group
+connect  the spare's pins are connected to the change's nets, and the touched
+         nets are routed again in an incremental global and detailed route
+clock    a spare flop's clock is connected to the nearest leaf of the
+         ungated tree of its own clock (``clk`` or ``axi_clk``), traced to the
+         port through buffers alone
+scan     the flop's scan input and scan enable are connected into a chain of
+         that clock, ahead of the nearest flop of the shortest chain
+=======  =====================================================================
+
+An input that the new function does not use can stay on the tie net that gives
+the wanted function, for example a ``NAND2x1`` with one input tied high is an
+inverter. A spare flop that is connected this way counts as a design flop from
+then on. It must meet the insertion and skew targets of its clock (Clocks) and
+shift through its chain, which grows by one flop (Scan chains).
+
+A change on the metal layers cannot add a cell, move one or replace one by a
+cell of another master, whether of another drive or another threshold,
+because each of these changes the layers below V0. Timing can be repaired only
+with the spare buffers (``BUFx4`` and ``HB1xp67`` in every group and the SLVT
+``BUFx4`` of a late group) and by routing again. A change that needs more
+cells of a kind than lie within reach, or a faster cell than its group holds,
+cannot be made on the metal layers alone.
+
+==============================================  =================
+Layers                                          Metal-only change
+==============================================  =================
+fin, well, Active, GATE, gate cut (GCut), SDT   kept
+local interconnect (LIG, LISD)                  kept
+implants (Nselect, Pselect, LVT, SLVT)          kept
+V0 and every via and metal layer above it       may change
+==============================================  =================
+
+Signals are routed on M1 to M7 (Layers), so a change leaves the power mesh on
+M8 and M9 and the supply pins as they are. ``make eco-layers`` compares the
+GDS of release 1.1 with that of release 1.0 layer by layer, and a change on
+the metal layers must show no difference on a kept layer in the same
+comparison against release 1.2. The outline, the pins and the placement of
+every cell stay frozen against the DEF of release 1.2, as sign-off's frozen
+check held them for release 1.1 against release 1.0.
+
 Status
 ------
 

@@ -539,3 +539,154 @@ a single accept from ``htf_event_ctl`` put the gated valid 135 ps late at SS
 in a trial. The change's record, its timing before and after the repair and
 its sign-off are in the run records.
 
+Spare cells
+-----------
+
+Release 1.2 places groups of spare cells into the routed layout of release
+1.1, so that a later functional change can be made on V0 and the layers above
+alone. A spare is an unused cell whose inputs are tied, placed in the room of
+fillers. The RTL, the tests and the synthesis are those of release 1.1, every
+cell of release 1.1 keeps its place, orientation and connections, and the
+spares change nothing at the ports.
+
+Every group holds the cells marked "every" in the table below, with one
+tie-low and one tie-high cell. Late groups, in the west band and beside the
+register block, also hold the nine cells marked "late". The reasons refer
+to release 1.1, whose change added 55 gates and 8 flops and whose repair added
+38 buffers and inverters (*Change record: LINK_ENABLE on the routed layout*),
+and to the logic that a change is most likely to touch, counted in the next
+table.
+
+=========================  =========  ======  ====  ===================================================
+Master                     Per group  Groups  Tie   Reason
+=========================  =========  ======  ====  ===================================================
+``SDFHx1_ASAP7_75t_L``     2          every   low   a new register, as each of the 8 flops of release
+                                                    1.1
+``INVx2_ASAP7_75t_L``      2          every   low   the other polarity of a signal or a short drive,
+                                                    as 15 of the 55 gates of release 1.1 were inverters
+``BUFx4_ASAP7_75t_L``      1          every   low   a long new wire, since 30 of the 38 repair cells of
+                                                    release 1.1 were buffers
+``HB1xp67_ASAP7_75t_L``    1          every   high  a hold miss on a net that the change routes again
+``NAND2x1_ASAP7_75t_L``    2          every   high  with NOR2 and INV, any function that the mix lacks
+                                                    (release 1.1 used AND2, AND4, AND5, OR2, OR3, OR5
+                                                    and NAND3)
+``NOR2x1_ASAP7_75t_L``     2          every   low   as NAND2, and the address decode of a register,
+                                                    which took 4 in release 1.1
+``AOI22x1_ASAP7_75t_L``    1          every   high  a select of two signals, as the 4 AO22 of release
+                                                    1.1
+``OAI22x1_ASAP7_75t_L``    1          every   high  the same select in the other polarity
+``AO221x1_ASAP7_75t_L``    1          every   high  the next state of a configuration bit (hold, write,
+                                                    reset), 8 gates of release 1.1 and 12.7% of the
+                                                    gates below
+``XOR2x1_ASAP7_75t_L``     1          every   low   parity and compare, 10.9% of the gates below
+``SDFHx2_ASAP7_75t_SL``    1          late    low   a register that launches into a late gate, as the
+                                                    port register (SDFHx2, SLVT) that it stands beside
+``HB1xp67_ASAP7_75t_L``    1          late    high  a second hold buffer, since each new scan link and
+                                                    a port register's scan link took one in the trial
+``NOR2x2_ASAP7_75t_SL``    2          late    low   the accept at a link in release 1.1, for the two
+                                                    links that a late group serves
+``INVx2_ASAP7_75t_SL``     2          late    high  the accept's other polarity
+``AO221x2_ASAP7_75t_SL``   2          late    high  the gate on the port valid
+``BUFx4_ASAP7_75t_SL``     1          late    high  repair on a late path, as 24 of the 38 repair cells
+                                                    of release 1.1 were SLVT
+``TIELOx1_ASAP7_75t_L``    1          every   n/a   drives every input tied low
+``TIEHIx1_ASAP7_75t_L``    1          every   n/a   drives every input tied high
+=========================  =========  ======  ====  ===================================================
+
+The late kinds are the gates that the accept path of release 1.1 needed. With
+them the path still missed setup by 62.5 ps at SS before 38 buffers closed it.
+A change made on the metal layers can swap no threshold and add no buffer, so
+a change on such a path must find the fast gates already beside it. The late
+rows were first one of each SLVT gate and one buffer. The trial of the mix
+(*Trial of the spare mix*) found two late groups serving four port registers
+and the new LVT flops 50 ps slower into the port gate than the port register,
+and the late rows were raised to the table's counts from its worst path.
+
+The logic below is that of the event control, the AXI slave and CSR, the link
+units and the readout, each taken as its registers and the cells in the
+fan-in of their data and clock gate enables back to registers, register files
+and ports, without clock tree and tie cells. It was counted by
+``make spare-mix`` on the routed netlist of release 1.1. The AXI slave and CSR and
+the link units use far more x2 and SLVT gates than the rest, and the miss of
+release 1.1 lay at the link port registers, which is why the late groups stand
+there.
+
+=====================  =========  =====  =============  =========  ==========
+Logic                  Registers  Gates  Buffers and    Gates, x2  Gates,
+                                         inverters      or more    SLVT
+=====================  =========  =====  =============  =========  ==========
+event control          236        323    616            15.5%      7.7%
+AXI slave and CSR      147        584    470            42.1%      27.7%
+link units             552        319    1,244          42.0%      18.5%
+readout                2,916      6,801  4,345          25.2%      3.1%
+all four               3,851      8,018  6,340          26.6%      5.6%
+=====================  =========  =====  =============  =========  ==========
+
+Cells in the logic of more than one unit (344) are counted once in the last
+row. The most used gate, AO32 (29.6% of the gates), is left out of the mix,
+because 2,103 of its 2,375 cells lie in the readout's datapath and a select
+can be made with AOI22, OAI22 or AO221.
+
+Groups
+~~~~~~
+
+The groups stand on a grid of 18 um over the core, starting half a pitch
+inside its lower-left corner. A grid point on a register file, within its
+1.08 um halo or on a placement blockage moves 2 um beyond the nearest side of
+that keep-out, if that is within 9 um and on rows, and otherwise takes no
+group. Without the move, the cells in the channels west of two south-row
+register files lay 26.3 um from a group. Each gap between two
+macros of a macro row that holds no grid point takes one group at its centre
+when it is at least 3 um wide and holds 12 um of rows. The point of a group moves, by up to 3.6 um in steps of 1.8 um, to where a
+6 by 3 um box holds the most free sites, and the cells of the group are
+placed there, widest first, in the free sites nearest the point and within
+9 um of it, with every cell of release 1.1 locked.
+
+A group is late when its point lies in the west band (x below 36 um), which
+holds the link port registers, the transforms' inputs and the event control,
+or within 12 um of the register block. The register block is the box from
+the 10th to the 90th percentile of the places of the AXI slave and CSR
+registers, in x and in y.
+
+The spare stage of release 1.2 placed these groups (run ``<run>``).
+
+====================================================  =================
+Figure                                                Value
+====================================================  =================
+groups                                                ``<groups>``
+late groups                                           ``<late groups>``
+spare cells                                           ``<cells>``
+farthest standard cell from a whole group, Manhattan  ``<reach>`` um
+====================================================  =================
+
+Every placed standard cell must lie within 25 um (Manhattan, from its centre
+to the centre of the group) of a complete group, one whose spares marked
+"every" are all still free. No point of the core is farther than 18 um from a
+grid point (9 um in each direction), which leaves 7 um for the spread of a
+group about its point and for the grid points lost to the register files. The
+cells of a group must lie in a box of at most 12 um in either direction. The
+project's spare check measures the reach and the spread on the routed layout,
+and its report lists every group with its place, its free spares and the
+spares put to use.
+
+Ties
+~~~~
+
+The tie-low and tie-high cells of a group drive two nets of their own
+(``spare_g<group>_low`` and ``spare_g<group>_high``), and every input of every
+other spare of the group is on one of them, at the level of the table. Every
+output is therefore static and draws only leakage. The clock, data, scan input
+and scan enable of a spare flop are tied low, so spare flops add no load to a
+clock tree, stand in no scan chain and hold a state that nothing reads. A
+spare is named after its group, kind and index (``spare_g07_NAND2x1_1``).
+
+The checks tell a spare from a design cell by its connections and not by its
+name. A flop whose clock pin is on a tie net and whose output is read by
+nothing is a spare, and the clock tree check, the scan checks and the
+equivalence check of the routed netlist leave it out. They refuse a flop with
+a tied clock whose output is read, since it is neither a spare nor a working
+register. A spare flop that a change takes has its clock on a leaf of a clock
+tree and its output read, so from then on it is a design flop, held to the
+same clock tree and scan targets as every other flop. How a change takes a
+spare is described in *Integration of the HTF sector processor*, Spare cells
+and metal-only changes.

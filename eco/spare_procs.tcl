@@ -170,6 +170,8 @@ proc spare_points {pitch halo min_gap} {
     for {set x [expr {[$core xMin] + [um $pitch] / 2}]} {$x < [$core xMax]} {incr x [um $pitch]} {
       if {![inside_any $x $y $boxes]} {
         lappend points [list $x $y grid]
+      } elseif {[set moved [point_beside $x $y $boxes [expr {[um $pitch] / 2}]]] ne {}} {
+        lappend points [list {*}$moved moved]
       }
     }
   }
@@ -258,6 +260,38 @@ proc row_length {x0 y0 x1 y1} {
     }
   }
   return $length
+}
+
+# a grid point on a keep-out moves to the nearest side of it, within half a
+# pitch and onto rows, so that the cells in the channels beside the register
+# files stay within reach
+proc point_beside {x y boxes limit} {
+  set margin [um 2.0]
+  set best {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+      continue
+    }
+    foreach candidate [list [list [expr {$x0 - $margin}] $y] [list [expr {$x1 + $margin}] $y] \
+        [list $x [expr {$y0 - $margin}]] [list $x [expr {$y1 + $margin}]]] {
+      lassign $candidate cx cy
+      set shift [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$shift > $limit || [inside_any $cx $cy $boxes]} {
+        continue
+      }
+      if {[row_length [expr {$cx - $margin}] [expr {$cy - $margin}] [expr {$cx + $margin}] [expr {$cy + $margin}]] < $margin * 8} {
+        continue
+      }
+      if {$best eq {} || $shift < [lindex $best 0]} {
+        set best [list $shift $cx $cy]
+      }
+    }
+  }
+  if {$best eq {}} {
+    return {}
+  }
+  return [lrange $best 1 2]
 }
 
 # 10th to 90th percentile box of the registers that match a pattern

@@ -20,12 +20,13 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 except = ["spare_*"]
 reason = "the spare cells are new: each group's gates and scan flops have every input on the group's tie-low or tie-high cell and drive nothing, so they change no function, and the spare flops' clock pins are tied, so they are no sinks of the clock tree"
 
-# targets from the counted plan: 72 groups of 16 cells on the 18 um grid, 16
-# of them with 9 more for late paths; only the tie nets are new
+# targets from the counted plan: 84 groups of 16 cells (72 on the 18 um grid
+# and 12 moved beside a register file's halo), 16 of them with 9 more for late
+# paths; only the tie nets are new
 [[goal]]
 figure = "cells_added"
-min = 1296
-max = 1296
+min = 1488
+max = 1488
 
 [[goal]]
 figure = "cells_removed"
