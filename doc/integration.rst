@@ -429,8 +429,15 @@ clock    a spare flop's clock is connected to the nearest leaf of the
          ungated tree of its own clock (``clk`` or ``axi_clk``), traced to the
          port through buffers alone
 scan     the flop's scan input and scan enable are connected into a chain of
-         that clock, ahead of the nearest flop of the shortest chain
+         that clock, ahead of its nearest flop, and its scan output reaches
+         that flop through a spare hold buffer beside it
 =======  =====================================================================
+
+The procedures that take a spare, find the nearest free one of a kind,
+connect a spare flop's clock and scan pins and buffer its scan link are in
+the change scripts of the block (``eco/spare_procs.tcl``), and the trial of
+the mix (*Trial of the spare mix*) uses them to make release 1.1's change
+again from spares alone.
 
 An input that the new function does not use can stay on the tie net that gives
 the wanted function, for example a ``NAND2x1`` with one input tied high is an
@@ -455,9 +462,10 @@ implants (Nselect, Pselect, LVT, SLVT)          kept
 V0 and every via and metal layer above it       may change
 ==============================================  =================
 
-Signals are routed on M1 to M7 (Layers), so a change leaves the power mesh on
+Signals are routed on M2 to M7 (Layers), so a change leaves the power mesh on
 M8 and M9 and the supply pins as they are. ``make eco-layers`` compares the
-GDS of release 1.1 with that of release 1.0 layer by layer, and a change on
+GDS of release 1.1 with that of release 1.0 layer by layer, and
+``make spare-layers`` that of release 1.2 with release 1.1, and a change on
 the metal layers must show no difference on a kept layer in the same
 comparison against release 1.2. The outline, the pins and the placement of
 every cell stay frozen against the DEF of release 1.2, as sign-off's frozen
