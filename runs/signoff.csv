@@ -27,3 +27,17 @@ htf_sector_eco1,setup_slack_ns,0.023498
 htf_sector_eco1,synth_cells,73436
 htf_sector_eco1,timed_endpoints,74642
 htf_sector_eco1,wire_length_um,651616
+htf_sector_eco2,bench_readout_cycles,399
+htf_sector_eco2,cell_area_um2,13621.5
+htf_sector_eco2,core_area_um2,29863.6
+htf_sector_eco2,die_area_um2,31655.2
+htf_sector_eco2,excepted_endpoints,24
+htf_sector_eco2,exceptions,7
+htf_sector_eco2,hold_slack_ns,0.002943
+htf_sector_eco2,max_delays_ns,0.709
+htf_sector_eco2,period_ns,0.709
+htf_sector_eco2,power_mw,87.7323
+htf_sector_eco2,setup_slack_ns,0.023436
+htf_sector_eco2,synth_cells,73436
+htf_sector_eco2,timed_endpoints,74642
+htf_sector_eco2,wire_length_um,652700
