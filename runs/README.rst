@@ -23,14 +23,19 @@ closure          d07b80f  32        GDS        +16.6     0       +4.8        29 
 release 1.0      42628ab  32        GDS        +16.6     0       +4.8        29 on 28  0    19,221
 change trial     none     32        change     -96.3     -2,389  +5.7        none      0    not kept
 change           121e383  32        change     +15.1     0       +4.8        none      0    19,171
+spare trial      308120f  32        spares     -19.9     -27.5   +6.6        none      0    not kept
+spares           308120f  32        spares     +15.1     0       +4.8        none      0    19,364
 ===============  =======  ========  =========  ========  ======  ==========  ========  ===  ========
 
 Detailed routing left no violation after any of the routed runs. The change
 rows are the change's stages on the routed layout of release 1.0, whose
-incremental global route adds no overflow. The trial formed the accept once
-beside the event control, before the change's scripts were committed, and
-its repair stopped short (``eco_link_enable.rst``). The flow reports 19,160
-um2 for release 1.0 in the same measure as the change's 19,171.
+incremental global route adds no overflow. The change trial formed the accept
+once beside the event control, before the change's scripts were committed,
+and its repair stopped short (``eco_link_enable.rst``). The flow reports
+19,160 um2 for release 1.0 in the same measure as the change's 19,171. The
+spare rows are the spare stage on release 1.1 and its trial on release 1.0,
+whose setup and hold are those of the moved endpoints of the change made
+again from spares (``spare_trial.rst``).
 
 Records:
 
@@ -50,3 +55,7 @@ Records:
 * ``stage_report.rst``: the share of the period of each arithmetic stage.
 * ``clone_record.rst``: the cloned registers, their sinks and their proofs.
 * ``power_estimate.rst``: power and drop at the kit view's own power.
+* ``spare_trial.rst``: release 1.1's change made again from spare cells on
+  release 1.0, its attempts and the mix that they set.
+* ``spare_cells.rst``: the spare cells of release 1.2 on the routed layout,
+  their counts and reach, timing and layers, and its recorded sign-off.
