@@ -25,7 +25,9 @@ $(1)/12_spare_cells.odb $(1)/htf_sector.final.def $(1)/htf_sector.final.v &: $(1
 	$$(call run_change_stage,spare_cells,eco/spare_cells.tcl,$(1))
 endef
 
-$(eval $(call spare_stage_rules,$(SPARE_LAYOUT_DIR),$(ECO_LAYOUT_DIR)/11_eco.odb))
+# the final database of release 1.1 by its own name, since 11_eco.odb there is
+# a link that its last stage lays and no target
+$(eval $(call spare_stage_rules,$(SPARE_LAYOUT_DIR),$(ECO_LAYOUT_DIR)/13_link_enable_repair.odb))
 
 # trial of the mix: release 1.1's change made again on release 1.0 with its
 # spares, from spare cells alone
@@ -122,8 +124,9 @@ spare-layers: $(ECO_LAYOUT_DIR)/htf_sector.final.gds $(SPARE_LAYOUT_DIR)/htf_sec
 
 SPARE_SIGNOFF := signoff run signoff/htf_sector_eco2.toml
 
-ci-spare: ci-built
-	@$(call ci_step,spare cells to routing,$(MAKE) eco-synth eco-layout spare-layout spare-route-check)
+# after the change's branch, which builds release 1.1 that this one starts from
+ci-spare: ci-eco
+	@$(call ci_step,spare cells to routing,$(MAKE) spare-layout spare-route-check)
 	@$(call ci_step,spare equivalence and reach,$(MAKE) spare-equiv check-spares)
 	@$(call ci_step,spare lock and frozen layout,$(SPARE_SIGNOFF) --only lock,frozen --out build/signoff_spare)
 
