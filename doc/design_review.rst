@@ -319,7 +319,7 @@ taken above).
      - The exemption is by connectivity (tied clock, unread output), so a
        spare put to use must join a leaf and a chain.
      - ``check-floorplan`` and ``check-scan`` on the layout of release 1.2,
-       and ``check-floorplan-spare-bad``.
+       ``check-floorplan-spare-bad`` and ``check-scan-spare-bad``.
    * - P3
      - The register pairing of the routed netlist against synthesis wants a
        partner for every register, so each spare flop ends the equivalence
@@ -353,4 +353,5 @@ taken above).
        has a hold buffer, and the mix is accepted only when release 1.1's
        change, made again on release 1.0 with the spares and nothing else,
        closes setup at SS and hold at FF.
-     - The trial of the mix (``make spare-trial``) and its run record.
+     - The trial of the mix (``make spare-trial``) and its run record. It
+       misses setup by 19.9 ps on the accept path, which is listed as open.
