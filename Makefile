@@ -429,7 +429,9 @@ CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 CI_LAYOUT_CHECKS := constrained,sdc,exceptions,placement,macros,grid,routing,slack,electrical,clocks
 CI_TIMES := build/ci_times.txt
 
-# $(1) step name, $(2) command; the step's wall time goes to the log and to $(CI_TIMES)
+# $(1) step name, $(2) command; the step's wall time goes to the log and to
+# $(CI_TIMES). A comma in the command would split the call, so it is written $(comma).
+comma := ,
 ci_step = start=$$(date +%s); $(2); status=$$?; \
   echo "ci step $(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(CI_TIMES); exit $$status
 

@@ -118,7 +118,7 @@ ECO_SIGNOFF := signoff run signoff/htf_sector_eco1.toml
 ci-eco: ci-built
 	@$(call ci_step,change to routing,$(MAKE) eco-synth eco-layout eco-route-check)
 	@$(call ci_step,change equivalence,$(MAKE) eco-equiv)
-	@$(call ci_step,change lock and frozen layout,$(ECO_SIGNOFF) --only lock,frozen --out build/signoff_eco)
+	@$(call ci_step,change lock and frozen layout,$(ECO_SIGNOFF) --only lock$(comma)frozen --out build/signoff_eco)
 
 # worst setup at SS and hold at FF over the endpoints that the change can move:
 # on release 1.0, after the change and after its repair

@@ -128,7 +128,7 @@ SPARE_SIGNOFF := signoff run signoff/htf_sector_eco2.toml
 ci-spare: ci-eco
 	@$(call ci_step,spare cells to routing,$(MAKE) spare-layout spare-route-check)
 	@$(call ci_step,spare equivalence and reach,$(MAKE) spare-equiv check-spares)
-	@$(call ci_step,spare lock and frozen layout,$(SPARE_SIGNOFF) --only lock,frozen --out build/signoff_spare)
+	@$(call ci_step,spare lock and frozen layout,$(SPARE_SIGNOFF) --only lock$(comma)frozen --out build/signoff_spare)
 
 # the data behind the spare mix: the cells that release 1.1 added, and the cell
 # functions of the logic around which a later change will be made
