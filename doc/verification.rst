@@ -254,6 +254,21 @@ later event rewrites each entry first), and disabled stubs counted into the
 stub index while the count and the flag stay gated (the index restarts at the
 next sync).
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells and no function, so its bench, its runs and its
+seeds are those of release 1.1 on the patched copy, and CI runs that bench as
+the bench of the release in hand. The new checks are the project's own and
+run on the layout: the spare check (count by kind, the reach of every placed
+cell and the spread of every group) and the tests by which the clock tree,
+floorplan, chain table and routed pairing checks tell a spare flop from a
+design flop. Each has a bad case that it must refuse (``check-spares-bad``,
+``check-clock-spare-bad``, ``check-floorplan-spare-bad``,
+``check-scan-spare-bad``, ``equiv-routed-spare-bad``). The scan shift through
+every chain and the clock tree check ran on the layout of release 1.2 with
+its 184 spare flops left out by connectivity.
+
 Unit tests
 ----------
 
