@@ -139,3 +139,9 @@ spare-mix: $(ECO_LAYOUT_DIR)/htf_sector.final.v $(ECO_LAYOUT_DIR)/link_enable_ch
 	$(PYTHON) scripts/spare_mix.py --changes $(ECO_LAYOUT_DIR)/link_enable_changes.txt \
 	  --netlist $(ECO_LAYOUT_DIR)/htf_sector.final.v $(addprefix --lef ,$(CHECK_LEFS)) \
 	  --mix $(SPARE_MIX) --rst $(SPARE_DIR)/spare_mix.rst
+
+# the picture of the runs' records, from the layout of release 1.2
+.PHONY: spare-picture
+
+spare-picture: $(SPARE_LAYOUT_DIR)/htf_sector.final.def
+	$(MAKE) -o $(SPARE_LAYOUT_DIR)/htf_sector.final.def LAYOUT_DIR=$(SPARE_LAYOUT_DIR) runs-picture

@@ -20,6 +20,7 @@ set units {
   readout 3 #ff00ff {^u_readout\.}                                    "readout"
   control 4 #ff0000 {^u_(axi_slave|csr|event_ctl|\w+_reset_sync|\w+_status_sync)\.} \
     "control (AXI slave, CSR, event control, reset)"
+  spare   7 #0000ff {^spare_g\d+_}                                   "spare cells (release 1.2)"
 }
 
 # Synthesis keeps the module path in register names only, so every other logic
