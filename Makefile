@@ -500,7 +500,8 @@ power-sources: $(LAYOUT_DIR)/htf_sector.final.def scripts/power_sources.tcl flow
 	  || { tail -20 build/power_sources.log; exit 1; }
 
 # a clean rebuild of the three releases to GDS, then the whole sign-off and
-# the own checks of each, the three side by side; outside CI
+# the own checks of each, two side by side; outside CI. Three at once ran out
+# of memory on a machine of 47 GB.
 # (SIGNOFF_ARGS=--record writes the runs into runs/signoff.csv)
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff_logs
@@ -512,7 +513,7 @@ signoff:
 	$(MAKE) spare spare-route-check
 	$(MAKE) power-sources $(MACRO_POWER_LIB)
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) -j 3 signoff-1.0 signoff-1.1 signoff-1.2; status=$$?; \
+	$(MAKE) -j 2 signoff-1.0 signoff-1.1 signoff-1.2; status=$$?; \
 	  tail -n 3 $(SIGNOFF_LOGS)/*.log; exit $$status
 
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2
