@@ -487,3 +487,16 @@ against the synthesized one.
 Release 1.0 is commit 42628ab, whose layout is the same as that of commit
 d07b80f. Its release run passed the whole sign-off with the release bars
 (``SIGNOFF PASS``) and the project's own checks (record *Release 1.0*).
+
+Release 1.1 (commit 121e383) adds the ``LINK_ENABLE`` register as a change on
+the routed layout of release 1.0, and release 1.2 (commit d1cf1ce) places
+1,488 spare cells in 84 groups into the routed layout of release 1.1 and
+changes no function. The release run of commit d1cf1ce rebuilt the three
+releases from a clean clone and passed the whole sign-off of each with the
+release bars (``SIGNOFF PASS``) and the project's own checks: for release 1.2,
+worst setup slack +23.4 ps at SS, worst hold slack +2.9 ps at FF, static IR
+drop 1.68% on ``VDD`` and 1.90% on ``VSS``, and every placed cell within
+22.0 um of a complete spare group (record *Release 1.2*). The hand-off views
+are those of release 1.2. Its ports, pins and outline are those of release
+1.0, and its timing models were compared with flat timing of the routed block
+in the same run, every figure within 5 ps.

@@ -648,15 +648,16 @@ or within 12 um of the register block. The register block is the box from
 the 10th to the 90th percentile of the places of the AXI slave and CSR
 registers, in x and in y.
 
-The spare stage of release 1.2 placed these groups (run ``<run>``).
+The spare stage of release 1.2 placed these groups (the spare check in the
+release run of release 1.2, commit d1cf1ce).
 
 ====================================================  =================
 Figure                                                Value
 ====================================================  =================
-groups                                                ``<groups>``
-late groups                                           ``<late groups>``
-spare cells                                           ``<cells>``
-farthest standard cell from a whole group, Manhattan  ``<reach>`` um
+groups                                                84
+late groups                                           16
+spare cells                                           1,488
+farthest standard cell from a whole group, Manhattan  22.0 um
 ====================================================  =================
 
 Every placed standard cell must lie within 25 um (Manhattan, from its centre

@@ -59,3 +59,5 @@ Records:
   release 1.0, its attempts and the mix that they set.
 * ``spare_cells.rst``: the spare cells of release 1.2 on the routed layout,
   their counts and reach, timing and layers, and its recorded sign-off.
+* ``release_1_2.rst``: the release run of release 1.2, with the three
+  releases side by side.
