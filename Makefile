@@ -531,3 +531,4 @@ signoff-1.2:
 	  status=$$?; $(MAKE) spare-own-checks spare-equiv >> $(SIGNOFF_LOGS)/1.2.log 2>&1 || status=1; exit $$status
 include eco/eco.mk
 include eco/spare.mk
+include eco/eco3.mk

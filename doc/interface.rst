@@ -9,11 +9,16 @@ slave holds the configuration and the overflow counters. This document gives
 everything that can be seen at the ports and registers. Timing inside the block
 is in the specification.
 
-The document describes release 1.1. Release 1.1 adds the ``LINK_ENABLE``
+The document describes release 1.3. Release 1.1 added the ``LINK_ENABLE``
 register, with which the control system can have the block ignore a link whose
-stubs are not to be trusted. Everything else is as in release 1.0, and with
-``LINK_ENABLE`` at its reset value the block behaves as release 1.0 does. In
-release 1.0 the register's address answers SLVERR like any unused address.
+stubs are not to be trusted. Release 1.2 changed no function. Release 1.3 adds
+the ``LAYER_ENABLE`` register, with which the control system keeps the stubs of
+a failed or noisy detector layer from voting, while tracks are still found on
+the other layers. Everything else is as in release 1.0. With ``LINK_ENABLE``
+at its reset value the block behaves as release 1.0 does, and with
+``LAYER_ENABLE`` at its reset value as release 1.1 and 1.2 do. In release 1.0
+the address of ``LINK_ENABLE``, and before release 1.3 the address of
+``LAYER_ENABLE``, answers SLVERR like any unused address.
 
 Cycles are counted on ``clk``. Cycle *n* ends with rising edge *n* of ``clk``,
 and a value presented in cycle *n* is sampled at edge *n*. ``axi_clk`` is
@@ -104,7 +109,8 @@ Bits     Field     Type    Meaning
 =======  ========  ======  ==============================================
 
 A stub with layer 6 or 7 takes a stub index and a place in the stub store like
-any other stub, and writes no cell.
+any other stub, and writes no cell. In release 1.3, so does a stub whose layer
+is disabled in its event's ``LAYER_ENABLE`` (see Events).
 
 Transform
 ---------
@@ -202,8 +208,19 @@ accepted one.
   clear. Stub indices on the link count only the stubs that are not ignored.
   An event with every link disabled is read out like any other, and its
   trailer is sent.
+* In release 1.3, a stub of layer L (0 to 5) whose bit L in the event's
+  ``LAYER_ENABLE`` is 0 casts no vote. It writes no cell and makes no bank
+  request, so it adds nothing to any ``DROP_COUNT`` and sets no drop flag.
+  It is still written to its link's stub store, takes its stub index and, as
+  the 65th or a later stub of its link, is dropped and counted in
+  ``STUB_OVERFLOW`` as before, so the pointers of the other stubs do not
+  change. A stub on a disabled link is ignored whatever ``LAYER_ENABLE``
+  holds, and layers 6 and 7 cast no vote whatever it holds. A cell is a
+  candidate when it holds ``THRESHOLD`` or more layers, all of which are then
+  layers that vote; a candidate carries only stubs of enabled layers. An event
+  with every layer disabled finds no candidate, and its trailer is sent.
 * Each event uses the configuration registers (``THRESHOLD``,
-  ``BEND_SCALE``, ``BEND_TOL`` and ``LINK_ENABLE``) as they stand when its sync
+  ``BEND_SCALE``, ``BEND_TOL``, ``LINK_ENABLE`` and ``LAYER_ENABLE``) as they stand when its sync
   is accepted: the values written by every AXI write whose handshake completed at
   an ``axi_clk`` edge at or before the edge at which the sync was sampled.
   Writes after that affect the next accepted event only. The event keeps these
@@ -334,6 +351,7 @@ Offset           Name                   Access  Reset          Content
 0x004            ``PARAMS``             R       see content    7:0 ``NUM_COLUMNS``, 15:8 ``NUM_BANKS``, 31:16 zero
 0x010            ``THRESHOLD``          RW      4              2:0 layers needed for a candidate
 0x014            ``LINK_ENABLE``        RW      0xF            3:0 bit i enables link i (release 1.1)
+0x018            ``LAYER_ENABLE``       RW      0x3F           5:0 bit L enables votes of layer L (release 1.3)
 0x020 + 4L       ``BEND_SCALE``\ L      RW      see below      9:0 bend scale of layer L (L from 0 to 5)
 0x040 + 4L       ``BEND_TOL``\ L        RW      see below      2:0 window half-width of layer L, in columns
 0x100 + 4k       ``DROP_COUNT``\ k      RC      0              15:0 requests dropped by bank k (k below ``NUM_BANKS``)
@@ -348,6 +366,8 @@ Unused bits read as zero and are ignored on write.
 * A write to ``THRESHOLD`` whose data (all 32 bits) is not 4, 5 or 6 answers
   SLVERR and leaves the register unchanged.
 * ``LINK_ENABLE`` takes bits 3:0 of the data. Any data is accepted.
+* ``LAYER_ENABLE`` takes bits 5:0 of the data. Any data is accepted, and a
+  read returns what was written in bits 5:0 and zero above.
 * ``BEND_SCALE`` and ``BEND_TOL`` take bits 9:0 and 2:0 of the data. Their
   reset values are:
 
@@ -389,13 +409,16 @@ Register                          Taken by the core
 ``THRESHOLD``                     by every event whose sync is accepted with ``w`` at or before ``s``
 ``BEND_SCALE``, ``BEND_TOL``      as ``THRESHOLD``
 ``LINK_ENABLE`` (release 1.1)     as ``THRESHOLD``
+``LAYER_ENABLE`` (release 1.3)    as ``THRESHOLD``
 counters (RC), a clear            at the ``clk`` edge one ``clk`` cycle after ``w``
 counters (RC), a read             the value after the ``clk`` edge one ``clk`` cycle before ``w``
 ================================  ===================================================================
 
 A write at the edge at which a sync is sampled therefore counts for the event
 of that sync, and a write one ``axi_clk`` edge later counts for the next
-event. A sync sampled at a ``clk`` edge between two ``axi_clk`` edges takes
+event. For ``LAYER_ENABLE`` this holds for every stub of the event, the stub
+presented with the sync included: a stub of layer L sampled at the edge of its
+event's sync is judged by bit L as written at that edge. A sync sampled at a ``clk`` edge between two ``axi_clk`` edges takes
 the writes up to the ``axi_clk`` edge before it.
 
 Counting points
@@ -435,8 +458,8 @@ affected, except that counter accesses answer SLVERR until the third rising
 ``axi_clk`` edge after ``rst_n`` rises.
 
 A reset of the AXI side alone abandons the transfer in progress without a
-response, returns ``THRESHOLD``, ``BEND_SCALE``, ``BEND_TOL`` and
-``LINK_ENABLE`` to their reset values, and leaves the core running. An event accepted while the AXI
+response, returns ``THRESHOLD``, ``BEND_SCALE``, ``BEND_TOL``,
+``LINK_ENABLE`` and ``LAYER_ENABLE`` to their reset values, and leaves the core running. An event accepted while the AXI
 side is in reset takes the reset values. The counters are not affected, and
 no counter is cleared by an AXI reset. Because the AXI side resets
 synchronously, ``s_axi_bvalid`` and ``s_axi_rvalid`` fall, and the

@@ -129,6 +129,8 @@ Signal                 Dir  Meaning
 ``evt_parity``         out  in cycle ``n+1``: parity of that event
 ``fill_bend_scale``    out  6 x 10, constants of that event (the ``htf_csr`` values when ``evt_accept``)
 ``fill_bend_tol``      out  6 x 3, as above
+``cfg_layer_enable``   in   release 1.3, 6 bits of ``LAYER_ENABLE``, from ``htf_csr`` on ``axi_clk``
+``fill_layer_enable``  out  release 1.3, 6 bits, that event's ``LAYER_ENABLE`` (``cfg_layer_enable`` when ``evt_accept``)
 ``rd_start``           out  one-cycle pulse, ``DRAIN_CYCLES`` after an accepted sync closes an event
 ``rd_parity``          out  parity of the event to read, held from ``rd_start`` on
 ``rd_event``           out  16 bits, its event number, held
@@ -168,6 +170,7 @@ Signal                 Dir  Meaning
 rest of ``lk_*``
 ``fill_bend_scale``    in   from ``htf_event_ctl``
 ``fill_bend_tol``      in
+``fill_layer_enable``  in   release 1.3, from ``htf_event_ctl``
 ``bc_valid``           out  ``t2_`` register: the stub votes (layer below 6, window not empty)
 ``bc_parity``          out  ``t2_``
 ``bc_layer``           out  ``t2_``, 3 bits
@@ -269,8 +272,9 @@ Clocks and resets
 edges. Every path between the two clocks is timed at one ``clk`` period (709
 ps) and needs no synchronizer.
 
-* Configuration registers (``axi_clk``) are read by ``htf_event_ctl``, and in
-  release 1.1 ``LINK_ENABLE`` by each ``htf_link_in``, at the edge after an
+* Configuration registers (``axi_clk``) are read by ``htf_event_ctl``, in
+  release 1.1 ``LINK_ENABLE`` by each ``htf_link_in``, and in release 1.3
+  ``LAYER_ENABLE`` by each ``htf_transform``'s ``t1_layer``, at the edge after an
   accepted sync's port register edge. The value is stable for at
   least one ``clk`` cycle before that edge.
 * Counter values (``clk``) are read by ``htf_csr`` at the read handshake. The
@@ -691,3 +695,68 @@ tree and its output read, so from then on it is a design flop, held to the
 same clock tree and scan targets as every other flop. How a change takes a
 spare is described in *Integration of the HTF sector processor*, Spare cells
 and metal-only changes.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``LAYER_ENABLE`` (0x018, six flops on ``axi_clk``, set by
+the AXI reset) and changes nothing else. A stub of a disabled layer casts no
+vote: it makes no bank request, so it writes no cell and adds nothing to a
+``DROP_COUNT``. It is still written to its stub store, takes its stub index
+and is counted in ``STUB_OVERFLOW`` as before, because the link unit does not
+see the register.
+
+``htf_event_ctl`` keeps the event's copy of the register in six flops
+(``layer_enable_copy``), loaded when a sync is accepted, like the copies of
+``THRESHOLD`` and the bend constants and without a reset of its own, since no
+stub votes before the first accepted sync. It gives the transforms
+``fill_layer_enable``, which is the register itself in the cycle of the
+accepted sync (``evt_accept``) and the copy after it, as ``fill_bend_scale``
+is.
+
+The gate sits on the D pins of the transform's first layer register
+(``t1_layer``), which in release 1.2 take the port register's layer field by
+a bare wire and feed only the no-vote decode (``layer_votes``) and
+``t2_layer``. When bit L of ``fill_layer_enable`` is 0, a stub of layer L
+(0 to 5) is recoded there to layer 6 or 7: bits 2 and 1 of ``t1_layer`` are
+set and bit 0 is kept. Layers 6 and 7 are left as they are whatever the
+register holds, since their bits 2 and 1 are already set. The recoded stub
+then fails ``layer_votes`` as a stub of layer 6 or 7 does, so ``bc_valid`` stays
+low and no column sees it. The constant select by layer and the bend products
+of stage ``t1_``, the tightest stage, read the port register's field and gain
+no gate, nor does the window path into ``bc_valid``.
+
+Release 1.3 is made as a change on the final routed database of release 1.2
+from its spare cells alone, so that every layer below V0, every fill cell and
+the power mesh stay as released. The netlist of the change follows the RTL
+above, in the shape that keeps the late paths short:
+
+===================  ====================================================================
+Part                 Cells
+===================  ====================================================================
+register             6 spare scan flops on ``axi_clk``, each with the next state
+                     (write, hold or AXI reset) in one ``AO221`` and an inverter on its
+                     output, since the spare flops have only an inverted output
+write and read       the word-6 address decode of the write and the read from spare
+                     ``NAND2``, ``NOR2`` and inverters, the responses made OKAY at the
+                     address, and the read data ORed into bits 5:0 of the read data flops
+event copy           6 spare scan flops on ``clk`` beside the event control, loaded on
+                     the accept through one ``AOI22`` each, which stores the complement
+                     so that the flop's output is the copy itself
+accept               one spare buffer on the accept net and one inverter after it, so
+                     that the accept net gains a single pin
+select, each link    each layer field bit through one spare buffer, with an inverter for
+                     its complement; a 6-to-1 select by layer of the register and one of
+                     the copy, each of five 2-to-1 select gates
+recode, each link    one ``AO221`` on each of ``t1_layer`` bits 2 and 1, which ORs the
+                     field bit with ``evt_accept`` AND NOT the register's bit, or NOT
+                     ``evt_accept`` AND NOT the copy's bit: the accept enters at this
+                     last gate
+===================  ====================================================================
+
+The taken flops join the nearest leaf of the ungated tree of their clock, and
+their scan pins a chain of that clock through a spare hold buffer. The six
+event copies join six different ``clk`` chains, each the shortest when it is
+stitched, so the ``clk`` chains stay within one flop of each other, and the six
+register flops join the ``axi_clk`` chain. The change's record, the spares it
+took and its sign-off are in the run records.
