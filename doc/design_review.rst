@@ -355,3 +355,83 @@ taken above).
        closes setup at SS and hold at FF.
      - The trial of the mix (``make spare-trial``) and its run record. It
        misses setup by 19.9 ps on the accept path, which is listed as open.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``LAYER_ENABLE`` as a change on the routed database of
+release 1.2, made from its spare cells alone. The plan was read against the
+requirements, the records of releases 1.1 and 1.2 and of the trial of the
+spare mix, the change procedures, the own checks and the sign-off
+configurations before the change's recorded runs, and its five findings are
+rows M1 to M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - The recode on the stub's layer field ahead of the transform's first
+       register also sits on the constant select by layer, whose bend
+       products end in stage ``t1_``, the tightest (96.5 to 97.4% of the
+       period). Two or three spare levels there miss setup at SS.
+     - high
+     - The recode sits on the D pins of ``t1_layer``, which take the field
+       by a bare wire and feed only the no-vote decode and ``t2_layer``.
+       Each field bit reaches the new select through one spare buffer, so
+       the ``t1_`` path gains one pin per bit.
+     - The stage report on the layout of release 1.3 (``t1_`` rows), and the
+       change's record of the field nets.
+   * - M2
+     - A sync and a layer-0 stub sampled at one edge, with ``LAYER_ENABLE``
+       written at that edge. A copy loaded on the accept is ready a cycle
+       late, so that stub would be judged by the previous event's mask. The
+       copy's load enable is the accept too, so the accept net gains loads,
+       and its driver is where the trial of the mix missed.
+     - high
+     - The mask is ``evt_accept ? LAYER_ENABLE : copy``, fed from one spare
+       buffer on the accept net. The plan put the accept at the last gate;
+       that form missed setup at SS in the first attempt, and the change
+       as made takes the accept into the copy's next-state gate, whose
+       output is the mask (run record of the change). The accept endpoints
+       at SS are timed in every attempt.
+     - The bench's layer tests with a write at the sync's sampling edge and
+       one ``axi_clk`` edge later, with a stub of the written layer in the
+       cycle of the sync, and the change's timing of the moved endpoints.
+   * - M3
+     - The spare check measures reach only to complete groups. The change
+       takes 12 flops and over a hundred gates, so a dozen groups stop
+       being complete and cells between two emptied groups lie beyond the
+       25 um reach, failing a correct metal-only change.
+     - medium
+     - The reach rule belongs to the release that places the spares. On a
+       release that takes spares the check holds each taken spare and the
+       counts by kind against the change record, and records the reach of
+       each kind to its nearest free spare.
+     - ``check-spares-taken`` on release 1.3 and its bad case
+       ``check-spares-taken-bad``.
+   * - M4
+     - The change branches of CI run in series and ended about 1,190 s
+       after the start in a fresh clone, and the function checks took
+       1,499 s, so a fourth release adds about 500 s, near the 1,800 s aim.
+     - medium
+     - Each change stage starts from the previous release's routed layout
+       and runs in series, and the equivalence, frozen and own checks run
+       side by side after them. The function checks with release 1.3's
+       bench are timed before the chain joins CI.
+     - CI rehearsed in a fresh clone, with each step's time in the tools
+       notes.
+   * - M5
+     - The stitch procedure puts a taken flop ahead of the nearest flop of
+       its clock and never looks at lengths. The six event copies stand
+       together, so they would land on three chains or fewer and make them
+       915 to 919 flops against 913 on the others.
+     - low
+     - The six copies join six different ``clk`` chains, each the shortest
+       when it is stitched, so the chains stay within one flop.
+     - The change's chain record and ``check-scan`` on release 1.3.

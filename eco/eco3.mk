@@ -66,3 +66,69 @@ layer-route-check: $(LAYER_LAYOUT_DIR)/htf_sector.final.def
 	@echo "layer-route-check: no router violations"
 
 .PHONY: layer-layout layer-route-check
+
+# the layout targets of release 1.0 on the change's folders, with the databases taken as built
+LAYER_TAKEN := $(addprefix -o $(abspath $(LAYER_LAYOUT_DIR))/,11_eco.odb htf_sector.final.def htf_sector.final.v \
+  htf_sector.final.gds htf_sector.placed.def scan_chains.txt clone_record.txt floorplan.txt 8_clock_tree.odb 7_detail_place.odb) \
+  $(addprefix -o $(LAYER_LAYOUT_DIR)/,11_eco.odb htf_sector.final.def htf_sector.final.v htf_sector.final.gds \
+  htf_sector.placed.def scan_chains.txt clone_record.txt floorplan.txt 8_clock_tree.odb 7_detail_place.odb)
+LAYER_MAKE = $(MAKE) $(LAYER_TAKEN) LAYOUT_DIR=$(LAYER_LAYOUT_DIR) VIEWS_DIR=$(LAYER_VIEWS_DIR) \
+  CHECKS_DIR=$(LAYER_DIR)/checks COMPARE_DIR=$(LAYER_DIR)/views_compare SYNTH_NETLIST=$(LAYER_SYNTH_DIR)/htf_sector.synth.v
+
+.PHONY: layer-views layer-own-checks layer-equiv ci-layer signoff-1.3
+
+layer-views: layer-layout
+	@mkdir -p $(LAYER_DIR)
+	@md5sum $(LAYER_LAYOUT_DIR)/htf_sector.final.def $(LAYER_LAYOUT_DIR)/htf_sector.final.gds > $(LAYER_DIR)/views.inputs.new; \
+	  if ! cmp -s $(LAYER_DIR)/views.inputs.new $(LAYER_DIR)/views.inputs; then \
+	    rm -rf $(LAYER_VIEWS_DIR) $(LAYER_DIR)/views_compare; mv $(LAYER_DIR)/views.inputs.new $(LAYER_DIR)/views.inputs; \
+	  else rm $(LAYER_DIR)/views.inputs.new; fi
+	$(LAYER_MAKE) views
+
+layer: layer-synth layer-views
+
+# the layout checks of release 1.0 on the changed layout, the spare check of a
+# release that takes spares, and the latency and four-state tests of its copy
+layer-own-checks: layer-views
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_ARGS) --routed --num-columns $(NUM_COLUMNS) \
+	  --def $(LAYER_LAYOUT_DIR)/htf_sector.final.def --chains $(LAYER_LAYOUT_DIR)/scan_chains.txt \
+	  --figures $(LAYER_LAYOUT_DIR)/floorplan.txt
+	$(LAYER_MAKE) check-clock CLOCK_DB=$(LAYER_LAYOUT_DIR)/11_eco.odb CLOCK_SPEF=$(LAYER_VIEWS_DIR)/htf_sector_ss.spef
+	$(LAYER_MAKE) check-cells CELLS_DEF=$(LAYER_LAYOUT_DIR)/htf_sector.final.def
+	$(LAYER_MAKE) check-clones CLONES_DB=$(LAYER_LAYOUT_DIR)/11_eco.odb
+	$(LAYER_MAKE) compare-views
+	$(LAYER_MAKE) check-scan SCAN_NETLIST=$(LAYER_LAYOUT_DIR)/htf_sector.final.v
+	$(LAYER_MAKE) stage-report STAGE_DB=11_eco CLOCK_TREE_BUILT=1
+	$(MAKE) check-spares-taken check-spares-taken-bad layer-layers layer-layers-bad
+	$(MAKE) -C $(LAYER_SRC) -f $(abspath tools/sim.mk) latency xprop SIM_DIR=$(abspath $(LAYER_DIR))/sim
+
+# the rtl with both patches against its synthesis with the equivalence
+# checker, and the changed routed netlist against that synthesis, with each
+# taken spare flop paired to its register
+layer-equiv: layer-synth $(LAYER_LAYOUT_DIR)/htf_sector.final.v
+	$(MAKE) equiv SYNTH_DIR=$(LAYER_SYNTH_DIR) RTL_FILES="$(LAYER_RTL_FILES)"
+	$(MAKE) equiv-routed EQUIV_ROUTED_NETLIST=$(LAYER_LAYOUT_DIR)/htf_sector.final.v \
+	  EQUIV_ROUTED_REFERENCE=$(LAYER_SYNTH_DIR)/htf_sector.synth.v EQUIV_ROUTED_DIR=$(LAYER_DIR)/equiv_routed \
+	  EQUIV_ROUTED_MAP=$(LAYER_LAYOUT_DIR)/layer_enable_registers.txt
+	$(MAKE) layer-equiv-pairing-bad
+
+LAYER_SIGNOFF := signoff run signoff/htf_sector_eco3.toml
+
+signoff-1.3:
+	$(LAYER_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/htf_sector_eco3 > $(SIGNOFF_LOGS)/1.3.log 2>&1; \
+	  status=$$?; $(MAKE) layer-own-checks layer-equiv >> $(SIGNOFF_LOGS)/1.3.log 2>&1 || status=1; exit $$status
+
+# worst setup at SS and hold at FF over the endpoints that the change can
+# move, on release 1.2 and after the change
+$(LAYER_LAYOUT_DIR)/paths_%.txt: export TIMING_DB = $(if $(filter release_1_2,$*),release_1_2.odb,13_layer_enable.odb)
+$(LAYER_LAYOUT_DIR)/paths_%.txt: export TIMING_STAGE = $*
+$(LAYER_LAYOUT_DIR)/paths_%.txt: export ENDPOINTS_FILE = layer_enable_endpoints.txt
+
+$(LAYER_LAYOUT_DIR)/paths_%.txt: $(LAYER_LAYOUT_DIR)/13_layer_enable.odb eco/path_timing.tcl
+	ln -sfn $(abspath $(SPARE_LAYOUT_DIR))/12_spare_cells.odb $(LAYER_LAYOUT_DIR)/release_1_2.odb
+	$(call run_change_stage,paths_$*,eco/path_timing.tcl,$(LAYER_LAYOUT_DIR))
+
+.PHONY: layer-paths
+
+layer-paths: $(LAYER_LAYOUT_DIR)/paths_release_1_2.txt $(LAYER_LAYOUT_DIR)/paths_layer_enable.txt
+	@cat $^

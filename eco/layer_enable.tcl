@@ -20,6 +20,9 @@ index_spares
 index_ties
 set register_map {}
 
+# the two links whose selects stand farthest from their port registers take spares first
+set link_order {3 2 0 1}
+
 # signals that the new logic reads
 set awvalid [port_input s_axi_awvalid]
 set wvalid [port_input s_axi_wvalid]
@@ -47,7 +50,7 @@ set rresp_flop [find_register u_axi_slave.s_axi_rresp\[1\]]
 foreach bit {0 1 2 3 4 5} {
   set rdata_flop($bit) [find_register u_axi_slave.s_axi_rdata\[$bit\]]
 }
-foreach link {0 1 2 3} {
+foreach link $link_order {
   foreach bit {0 1 2} {
     set layer_flop($link,$bit) [find_register "g_link\[$link\].u_transform.t1_layer\[$bit\]"]
     set field($link,$bit) [[$layer_flop($link,$bit) findITerm D] getNet]
@@ -57,12 +60,14 @@ foreach link {0 1 2 3} {
 # where each part gathers
 set axi_point [centre_of [list $bresp_flop $rresp_flop {*}[lmap bit {0 1 2 3 4 5} {set rdata_flop($bit)}]]]
 set accept_point [inst_center [net_driver $accept]]
-foreach link {0 1 2 3} {
+foreach link $link_order {
   set select_point($link) [centre_of [list $layer_flop($link,1) $layer_flop($link,2)]]
   set field_point($link) [centre_of [lmap bit {0 1 2} {net_driver $field($link,$bit)}]]
 }
 
-# the register and the copy stand among the four selects that read them
+# the register and the copy stand by the accept, and a buffer for each bit of
+# the event's register drives the four selects from among them, so that the
+# west band's select gates are left to the selects
 set links_point [centre_of [lmap link {0 1 2 3} {set layer_flop($link,1)}]]
 
 global_route -start_incremental
@@ -86,12 +91,12 @@ connect_pin $bresp_flop D [spare_gate nor2 bresp_okay $axi_point [list $bresp_ol
 # the register: reset to 1, load on the write; the flop holds the register, so
 # its output is the complement
 foreach bit {0 1 2 3 4 5} {
-  set flop [spare_register cfg_layer_enable_$bit axi_clk $links_point]
+  set flop [spare_register cfg_layer_enable_$bit axi_clk $accept_point]
   lappend register_map $flop "u_csr.cfg_layer_enable\[$bit\]"
   set register_flop($bit) $flop
   set here [inst_center $flop]
   set enable($bit) [spare_gate inv cfg_layer_enable_$bit $here [list [flop_output $flop]]]
-  connect_pin $flop D [spare_gate ao221 cfg_layer_enable_next_$bit $here \
+  connect_pin $flop D [spare_gate slow_ao221 cfg_layer_enable_next_$bit $here \
     [list $write_hit $wdata($bit) $write_hit_n $enable($bit) $release11(axi_reset)]]
   set enable_read($bit) [spare_gate inv cfg_layer_enable_read_$bit $here [list [flop_output $flop]]]
 }
@@ -127,83 +132,90 @@ foreach bit {4 5} {
     [list $read_hit $enable_read($bit) $old]]
 }
 
-# the accept reaches the new logic through one spare buffer
+# the accept reaches the new logic through one spare buffer; its complement
+# is formed again from the accept gate's two inputs, a gate earlier
 set accept_copy [spare_gate fast_buf accept $accept_point [list $accept]]
-set accept_n [spare_gate fast_inv accept_n $accept_point [list $accept_copy]]
-set links_accept_n [spare_gate fast_inv links_accept_n $accept_point [list $accept_copy]]
+set accept_inputs [lmap pin {A B} {[[net_driver $accept] findITerm $pin] getNet}]
+set accept_n [spare_gate nand2 accept_n $accept_point $accept_inputs]
 
-# event copy, loaded on the accept; the gate stores the complement, so that
-# the flop's output is the copy itself
+# the event's register: the register itself with the accept and the copy after
+# it, as the complement. It is the copy's next state, so the flop stores the
+# complement and its output is the copy itself. A buffer for each bit drives
+# the four selects from among them.
 foreach bit {0 1 2 3 4 5} {
-  set flop [spare_register layer_enable_copy_$bit clk $links_point {SDFHx2_ASAP7_75t_SL SDFHx1_ASAP7_75t_L}]
+  set flop [spare_register layer_enable_copy_$bit clk $accept_point {SDFHx2_ASAP7_75t_SL SDFHx1_ASAP7_75t_L}]
   lappend register_map $flop "u_event_ctl.layer_enable_copy\[$bit\]"
   set copy_flop($bit) $flop
-  set copy($bit) [flop_output $flop]
-  connect_pin $flop D [spare_gate aoi22 layer_enable_copy_next_$bit [inst_center $flop] \
-    [list $accept_copy $enable($bit) $accept_n $copy($bit)]]
+  set event_off($bit) [spare_gate aoi22 layer_enable_event_$bit [inst_center $flop] \
+    [list $accept_copy $enable($bit) $accept_n [flop_output $flop]]]
+  connect_pin $flop D $event_off($bit)
+  set event_off($bit) [spare_gate buf layer_enable_event_links_$bit $links_point [list $event_off($bit)]]
 }
 
-# each link: a 6-to-1 select by layer of the register and of the copy, each
-# giving the complement of the layer's bit, then the recode of t1_layer bits
-# 2 and 1 with the accept at the last gate. The links take their gates level
-# by level in turn, so that none is left with the far spares.
-foreach link {0 1 2 3} {
+# each link: a 6-to-1 select by layer of the event's complement, then the
+# recode of t1_layer bits 2 and 1
+foreach link $link_order {
   foreach bit {0 1 2} {
     set layer($link,$bit) [spare_gate buf layer_${link}_$bit $field_point($link) [list $field($link,$bit)]]
   }
 }
-foreach link {0 1 2 3} {
+foreach link $link_order {
   foreach bit {0 1 2} {
     set layer_n($link,$bit) [spare_gate inv layer_n_${link}_$bit $select_point($link) [list $layer($link,$bit)]]
   }
 }
-foreach source {register copy} {
-  foreach bit {0 1 2 3 4 5} {
-    set bits($source,$bit) [expr {$source eq "register" ? $enable($bit) : $copy($bit)}]
-  }
+set level {}
+foreach link $link_order {
+  lappend level [list $link,01 select_${link}_01 $select_point($link) $layer($link,0) $layer_n($link,0) \
+    $event_off(0) $event_off(1) any]
 }
-foreach pair {{0 1 01} {2 3 23}} {
-  lassign $pair first second name
-  foreach link {0 1 2 3} {
-    foreach source {register copy} {
-      set want [expr {$name eq "23" ? [lindex $select($link,$source,01) 1] : "any"}]
-      set select($link,$source,$name) [spare_select ${source}_select_${link}_$name $select_point($link) \
-        $layer($link,0) $layer_n($link,0) $bits($source,$first) $bits($source,$second) $want]
-    }
-  }
+set selects [spare_select_level $level]
+set level {}
+foreach link $link_order {
+  lappend level [list $link,23 select_${link}_23 $select_point($link) $layer($link,0) $layer_n($link,0) \
+    $event_off(2) $event_off(3) [lindex [dict get $selects $link,01] 1]]
 }
-foreach link {0 1 2 3} {
-  foreach source {register copy} {
-    lassign $select($link,$source,01) low flips_low
-    lassign $select($link,$source,23) middle
-    lassign [spare_select ${source}_select_${link}_0123 $select_point($link) \
-      $layer($link,1) $layer_n($link,1) $low $middle] lower_net flips_lower
-    set sense($link,$source) [expr {$flips_low ^ $flips_lower}]
-    set lower($link,$source) $lower_net
-  }
+set selects [dict merge $selects [spare_select_level $level]]
+set level {}
+foreach link $link_order {
+  lappend level [list $link,0123 select_${link}_0123 $select_point($link) $layer($link,1) $layer_n($link,1) \
+    [lindex [dict get $selects $link,01] 0] [lindex [dict get $selects $link,23] 0] any]
 }
+set selects [dict merge $selects [spare_select_level $level]]
 
-# layers 4 and 5 in the sense of the lower four, and the last select giving
-# the complement of the layer's bit
-foreach link {0 1 2 3} {
-  foreach source {register copy} {
-    set high [lindex [spare_select ${source}_select_${link}_45 $select_point($link) \
-      $layer($link,0) $layer_n($link,0) $bits($source,4) $bits($source,5) $sense($link,$source)] 0]
-    set off($link,$source) [lindex [spare_select ${source}_select_${link}_off $select_point($link) \
-      $layer($link,2) $layer_n($link,2) $lower($link,$source) $high \
-      [expr {$sense($link,$source) ? 0 : 1}]] 0]
-  }
+# layers 4 and 5 in the sense of the lower four
+set level {}
+foreach link $link_order {
+  set sense($link) [expr {[lindex [dict get $selects $link,01] 1] ^ [lindex [dict get $selects $link,0123] 1]}]
+  lappend level [list $link,45 select_${link}_45 $select_point($link) $layer($link,0) $layer_n($link,0) \
+    $event_off(4) $event_off(5) $sense($link)]
 }
-foreach link {0 1 2 3} {
+set selects [dict merge $selects [spare_select_level $level]]
+set level {}
+foreach link $link_order {
+  lappend level [list $link,off select_${link}_off $select_point($link) $layer($link,2) $layer_n($link,2) \
+    [lindex [dict get $selects $link,0123] 0] [lindex [dict get $selects $link,45] 0] any]
+}
+set selects [dict merge $selects [spare_select_level $level]]
+
+# the recode: the field bit OR the layer's complement, or the complement of
+# the field bit NAND the layer's bit, as the last select's sense gives it
+foreach link $link_order {
+  lassign [dict get $selects $link,off] off flips
+  set off_sense [expr {$sense($link) ^ $flips}]
   foreach bit {1 2} {
     set flop $layer_flop($link,$bit)
-    connect_pin $flop D [spare_gate fast_ao221 voting_layer_${link}_$bit [inst_center $flop] \
-      [list $accept_copy $off($link,register) $links_accept_n $off($link,copy) $field($link,$bit)]]
+    if {$off_sense} {
+      set voting [spare_gate nand2 voting_layer_${link}_$bit [inst_center $flop] [list $layer_n($link,$bit) $off]]
+    } else {
+      set voting [spare_gate fast_or2 voting_layer_${link}_$bit [inst_center $flop] [list $off $field($link,$bit)]]
+    }
+    connect_pin $flop D $voting
   }
 }
 
 # clock leaves and scan chains: the copies on six different clk chains
-connect_clock_leaves
+connect_register_leaves
 set used_chains {}
 foreach bit {0 1 2 3 4 5} {
   stitch_to_shortest_chain $copy_flop($bit) clk used_chains

@@ -14,6 +14,13 @@ proc nearest_tie {inst level} {
 }
 
 # gates that release 1.2's forms leave out
+dict set spare_forms fast_or2 {
+  {AO221x2_ASAP7_75t_SL {A1 a C b} {A2 high B1 low B2 low}}
+  {AO221x1_ASAP7_75t_L {A1 a C b} {A2 high B1 low B2 low}}
+}
+dict set spare_forms slow_ao221 {
+  {AO221x1_ASAP7_75t_L {A1 a A2 b B1 c B2 d C e} {}}
+}
 dict set spare_forms ao22 {
   {AO221x1_ASAP7_75t_L {A1 a A2 b B1 c B2 d} {C low}}
   {AO221x2_ASAP7_75t_SL {A1 a A2 b B1 c B2 d} {C low}}
@@ -29,30 +36,27 @@ set select_forms {
   {AO221x1_ASAP7_75t_L 0 {A1 select_n A2 a B1 select B2 b} {C low}}
 }
 
-proc spare_select {label point select select_n a b {inverted any}} {
-  set masters {}
-  foreach form $::select_forms {
-    if {$inverted eq "any" || [lindex $form 1] == $inverted} {
-      lappend masters [lindex $form 0]
-    }
-  }
+# the nearest free select gate to a point: cost and instance, or nothing
+proc nearest_select {point {inverted any}} {
   set best {}
-  foreach master $masters {
-    if {![info exists ::free_spares($master)]} {
+  foreach form $::select_forms {
+    lassign $form master flips
+    if {($inverted ne "any" && $flips != $inverted) || ![info exists ::free_spares($master)]} {
       continue
     }
     foreach inst $::free_spares($master) {
       set cost [distance $point [inst_center $inst]]
       if {$best eq {} || $cost < [lindex $best 0]} {
-        set best [list $cost $master]
+        set best [list $cost $inst]
       }
     }
   }
-  if {$best eq {}} {
-    error "layer: no free select gate for $label"
-  }
-  set master [lindex $best 1]
-  set inst [take_spare [list $master] $point]
+  return $best
+}
+
+proc spare_select_on {inst label select select_n a b} {
+  set master [[$inst getMaster] getName]
+  set inst [take_spare [list $master] [inst_center $inst]]
   foreach form $::select_forms {
     if {[lindex $form 0] eq $master} {
       lassign $form master flips pins ties
@@ -69,6 +73,33 @@ proc spare_select {label point select select_n a b {inverted any}} {
   [output_iterm $inst] connect $net
   set ::spare_taken([$inst getName]) $label
   return [list $net $flips]
+}
+
+# one level of selects, each a list of key, label, point, select, select_n,
+# a, b and wanted sense; the pair of select and spare that stand nearest go
+# first, so that no select is left with the far spares. Returns key to net
+# and sense.
+proc spare_select_level {selects} {
+  set done [dict create]
+  while {[llength $selects] > 0} {
+    set best {}
+    set index 0
+    foreach item $selects {
+      set candidate [nearest_select [lindex $item 2] [lindex $item 7]]
+      if {$candidate eq {}} {
+        error "layer: no free select gate for [lindex $item 1]"
+      }
+      if {$best eq {} || [lindex $candidate 0] < [lindex $best 0]} {
+        set best [list [lindex $candidate 0] [lindex $candidate 1] $index]
+      }
+      incr index
+    }
+    lassign $best cost inst index
+    lassign [lindex $selects $index] key label point select select_n a b
+    dict set done $key [spare_select_on $inst $label $select $select_n $a $b]
+    set selects [lreplace $selects $index $index]
+  }
+  return $done
 }
 
 # the net that a cell drives from a net through one inverter, or nothing
@@ -110,12 +141,14 @@ proc and_of_flops {first second} {
 }
 
 # a taken flop joins the shortest chain of its clock that no flop of the same
-# set has joined, ahead of that chain's nearest flop, so that the chains stay
-# within one flop of each other
+# set has joined, so that the chains stay within one flop of each other, ahead
+# of that chain's nearest flop on its own clock leaf where there is one, so
+# that the scan link sees no skew
 proc stitch_to_shortest_chain {inst clock used_name} {
   upvar $used_name used
   set chains [trace_chains]
   set here [inst_center $inst]
+  set leaf [[$inst findITerm CLK] getNet]
   set shortest {}
   dict for {chain flops} $chains {
     if {($chain == $::scan_axi_chain) != ($clock eq "axi_clk") || $chain in $used} {
@@ -133,15 +166,16 @@ proc stitch_to_shortest_chain {inst clock used_name} {
     }
     foreach flop $flops {
       set gap [distance $here [inst_center $flop]]
-      if {$best eq {} || $gap < [lindex $best 0]} {
-        set best [list $gap $chain $flop]
+      set cost [expr {$gap + ([[$flop findITerm CLK] getNet] eq $leaf ? 0 : [um 50.0])}]
+      if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $chain $flop $gap]
       }
     }
   }
-  lassign $best gap chain flop
+  lassign $best cost chain flop gap
   set si [$flop findITerm SI]
   connect_pin $inst SI [$si getNet]
-  connect_pin $inst SE [nearest_scan_enable $inst]
+  connect_pin $inst SE [[$flop findITerm SE] getNet]
   $si disconnect
   $si connect [flop_output $inst]
   lappend ::changed_inputs $si
@@ -159,23 +193,50 @@ proc write_register_map {file_name} {
   close $file
 }
 
-# the scan enable of the nearest design flop, since every such net is a branch
-# of scan_en and a far one would add a long wire to the shift path
-proc nearest_scan_enable {inst} {
-  set here [inst_center $inst]
-  set best {}
-  foreach flop [$::block getInsts] {
-    if {$flop eq $inst || ![string match SDFH* [[$flop getMaster] getName]]} {
-      continue
-    }
-    set net [[$flop findITerm SE] getNet]
-    if {$net eq "NULL" || [tie_driven $net]} {
-      continue
-    }
-    set gap [distance $here [inst_center $flop]]
-    if {$best eq {} || $gap < [lindex $best 0]} {
-      set best [list $gap $net]
+
+# each taken flop joins the nearest ungated leaf of its clock that drives
+# flops alone, since a leaf that also feeds clock gates stands a level
+# higher in the tree and arrives over 100 ps early
+proc connect_register_leaves {} {
+  foreach clock {clk axi_clk} {
+    set leaves($clock) {}
+    foreach net [ungated_leaves $clock] {
+      set flops 0
+      set others 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        if {[string match *DFF* [[[$iterm getInst] getMaster] getName]]
+            || [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+          incr flops
+        } else {
+          incr others
+        }
+      }
+      if {$flops > 0 && $others == 0} {
+        lappend leaves($clock) $net
+      }
     }
   }
-  return [lindex $best 1]
+  foreach inst $::new_insts {
+    if {![info exists ::register_clock($inst)]} {
+      continue
+    }
+    set here [inst_center $inst]
+    set best {}
+    foreach net $leaves($::register_clock($inst)) {
+      set gap [distance $here [inst_center [net_driver $net]]]
+      if {$best eq {} || $gap < [lindex $best 0]} {
+        set best [list $gap $net]
+      }
+    }
+    if {$best eq {}} {
+      error "layer: no leaf of $::register_clock($inst) drives flops alone"
+    }
+    set leaf [lindex $best 1]
+    [$inst findITerm CLK] connect $leaf
+    lappend ::grown_leaves $leaf
+    puts "layer: [$inst getName] joins [$leaf getName]"
+  }
 }

@@ -9,7 +9,11 @@ read_db [file join $eco_dir $::env(TIMING_DB)]
 read_clocked_constraints
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
-set file [open [file join $eco_dir link_enable_endpoints.txt]]
+set endpoints link_enable_endpoints.txt
+if {[info exists ::env(ENDPOINTS_FILE)]} {
+  set endpoints $::env(ENDPOINTS_FILE)
+}
+set file [open [file join $eco_dir $endpoints]]
 set names [split [string trim [read $file]] "\n"]
 close $file
 set pins {}

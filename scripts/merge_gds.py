@@ -78,6 +78,8 @@ def main():
 
     save_options = db.SaveLayoutOptions()
     save_options.format = "GDS2"
+    # dates stay zero, so that a rebuild of the same layout is equal byte for byte
+    save_options.gds2_write_timestamps = False
     merged.write(arguments.out, save_options)
     print(f"merge_gds: wrote {arguments.out}, {sum(1 for _ in merged.each_cell())} cells")
     return 0
