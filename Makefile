@@ -439,15 +439,16 @@ ci_step = start=$$(date +%s); $(2); status=$$?; \
 
 ci:
 	@mkdir -p build && rm -f $(CI_TIMES)
-	@$(call ci_step,all,$(MAKE) -j 7 --output-sync=target ci-function ci-early ci-layout ci-checks ci-equiv ci-eco ci-spare)
+	@$(call ci_step,all,$(MAKE) -j 8 --output-sync=target ci-function ci-early ci-layout ci-checks ci-equiv ci-eco ci-spare \
+	  ci-layer)
 	@echo "ci: all steps passed"
 
 ci-built: $(MACRO_POWER_LIB)
 	@$(call ci_step,synthesis and layout,$(MAKE) -j 1 $(LAYOUT_DIR)/htf_sector.final.gds views)
 
-# the testbench of the release in hand, which runs on the patched copy
+# the testbench of the release in hand, which runs on its patched copy
 ci-function: $(MACRO_POWER_LIB)
-	@$(call ci_step,function,$(MAKE) eco-src && $(SPARE_SIGNOFF) --only $(CI_FUNCTION_CHECKS) -j 4 --out build/signoff_function)
+	@$(call ci_step,function,$(MAKE) layer-src && $(LAYER_SIGNOFF) --only $(CI_FUNCTION_CHECKS) -j 4 --out build/signoff_function)
 
 ci-early: ci-built
 	@$(call ci_step,early sign-off,$(CI_SIGNOFF) --early $(LAYOUT_DIR)/htf_sector.placed.def --out build/signoff_early)
@@ -499,24 +500,31 @@ power-sources: $(LAYOUT_DIR)/htf_sector.final.def scripts/power_sources.tcl flow
 	  openroad -exit -no_init -no_splash scripts/power_sources.tcl > build/power_sources.log 2>&1 \
 	  || { tail -20 build/power_sources.log; exit 1; }
 
-# a clean rebuild of the three releases to GDS, then the whole sign-off and
-# the own checks of each, two side by side; outside CI. Three at once ran out
-# of memory on a machine of 47 GB.
+# a clean rebuild of the four releases to GDS, then the whole sign-off and the
+# own checks of each, two side by side; outside CI. Three sign-offs at once ran
+# out of memory on a machine of 47 GB. With SIGNOFF_RELEASES="1.2 1.3" only
+# those two are signed off, and releases 1.0 and 1.1 are shown unchanged: their
+# routed DEF and GDS equal the digests of the release run of release 1.2, and
+# their own checks run beside the two sign-offs.
 # (SIGNOFF_ARGS=--record writes the runs into runs/signoff.csv)
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff_logs
+SIGNOFF_RELEASES ?= 1.0 1.1 1.2 1.3
+SIGNOFF_UNCHANGED := $(filter-out $(SIGNOFF_RELEASES),1.0 1.1)
+SIGNOFF_JOB_COUNT := $(if $(SIGNOFF_UNCHANGED),3,2)
 
 signoff:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(CHECKS_DIR) $(ECO_DIR) $(SPARE_DIR) $(SIGNOFF_LOGS)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(CHECKS_DIR) $(ECO_DIR) $(SPARE_DIR) $(LAYER_DIR) $(SIGNOFF_LOGS)
 	$(MAKE) layout views
 	$(MAKE) eco eco-route-check
 	$(MAKE) spare spare-route-check
+	$(MAKE) layer layer-route-check
 	$(MAKE) power-sources $(MACRO_POWER_LIB)
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) -j 2 signoff-1.0 signoff-1.1 signoff-1.2; status=$$?; \
-	  tail -n 3 $(SIGNOFF_LOGS)/*.log; exit $$status
+	$(MAKE) -j $(SIGNOFF_JOB_COUNT) $(addprefix signoff-,$(SIGNOFF_RELEASES)) $(if $(SIGNOFF_UNCHANGED),unchanged-releases); \
+	  status=$$?; tail -n 3 $(SIGNOFF_LOGS)/*.log; exit $$status
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 unchanged-releases check-unchanged check-unchanged-bad
 
 signoff-1.0:
 	$(CI_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/htf_sector > $(SIGNOFF_LOGS)/1.0.log 2>&1; \
@@ -529,6 +537,35 @@ signoff-1.1:
 signoff-1.2:
 	$(SPARE_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/htf_sector_eco2 > $(SIGNOFF_LOGS)/1.2.log 2>&1; \
 	  status=$$?; $(MAKE) spare-own-checks spare-equiv >> $(SIGNOFF_LOGS)/1.2.log 2>&1 || status=1; exit $$status
+
+# releases left out of the sign-off: the digests first, then their own checks
+unchanged-releases:
+	status=0; $(MAKE) check-unchanged check-unchanged-bad > $(SIGNOFF_LOGS)/unchanged.log 2>&1 || status=1; \
+	  $(if $(filter 1.0,$(SIGNOFF_UNCHANGED)),$(MAKE) own-checks >> $(SIGNOFF_LOGS)/unchanged.log 2>&1 || status=1;) \
+	  $(if $(filter 1.1,$(SIGNOFF_UNCHANGED)),$(MAKE) eco-own-checks eco-equiv >> $(SIGNOFF_LOGS)/unchanged.log 2>&1 || status=1;) \
+	  exit $$status
+
+# routed DEF and GDS of releases 1.0 and 1.1 against the digests of release
+# 1.2's release run; the bad case holds release 1.2's layout against release
+# 1.1's digests and must be refused
+UNCHANGED_DIGESTS := runs/release_1_2_digests.txt
+UNCHANGED_LOG := build/unchanged
+
+check-unchanged: $(LAYOUT_DIR)/htf_sector.final.gds $(ECO_LAYOUT_DIR)/htf_sector.final.gds scripts/layout_digest.py
+	@mkdir -p $(UNCHANGED_LOG)
+	$(PYTHON) scripts/layout_digest.py --against $(UNCHANGED_DIGESTS) \
+	  --release 1.0 $(LAYOUT_DIR)/htf_sector.final.def $(LAYOUT_DIR)/htf_sector.final.gds \
+	  --release 1.1 $(ECO_LAYOUT_DIR)/htf_sector.final.def $(ECO_LAYOUT_DIR)/htf_sector.final.gds
+
+check-unchanged-bad: $(SPARE_LAYOUT_DIR)/htf_sector.final.gds scripts/layout_digest.py
+	@mkdir -p $(UNCHANGED_LOG)
+	@$(PYTHON) scripts/layout_digest.py --against $(UNCHANGED_DIGESTS) \
+	  --release 1.1 $(SPARE_LAYOUT_DIR)/htf_sector.final.def $(SPARE_LAYOUT_DIR)/htf_sector.final.gds \
+	  > $(UNCHANGED_LOG)/bad.log 2>&1; status=$$?; cat $(UNCHANGED_LOG)/bad.log; \
+	  test $$status -eq 1 && grep -q '^FAIL 1.1: the rebuilt def differs' $(UNCHANGED_LOG)/bad.log \
+	  && grep -q '^FAIL 1.1: the rebuilt gds differs' $(UNCHANGED_LOG)/bad.log \
+	  && echo "check-unchanged-bad: refused as expected" \
+	  || { echo "check-unchanged-bad: release 1.2's layout was not refused against release 1.1's digests"; exit 1; }
 include eco/eco.mk
 include eco/spare.mk
 include eco/eco3.mk

@@ -471,6 +471,45 @@ comparison against release 1.2. The outline, the pins and the placement of
 every cell stay frozen against the DEF of release 1.2, as sign-off's frozen
 check held them for release 1.1 against release 1.0.
 
+Spares after release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 took 137 spares from 18 groups: 12 scan flops, 94 gates and
+inverters, and 31 buffers and hold buffers. Most came from the late groups of the west band
+(``g18``, ``g30``, ``g31``, ``g42``, ``g43``), which lie beside the links'
+transforms, and from the groups around the event control and the register
+block (``g44``, ``g45``, ``g56``, ``g57``, ``g66``). The table gives what is left,
+from the spare check of release 1.3 (``make check-spares-taken``). The reach is
+the Manhattan distance from a placed standard cell to the nearest free spare
+of the kind, at its worst over the core and on average.
+
+========================  ======  =====  ====  =============  ============
+Kind                      Placed  Taken  Free  Reach, worst   Reach, mean
+========================  ======  =====  ====  =============  ============
+``SDFHx1`` (LVT)          168     7      161   23.8 um        9.1 um
+``INVx2`` (LVT)           168     18     150   31.8 um        9.8 um
+``BUFx4`` (LVT)           84      10     74    66.6 um        12.3 um
+``HB1xp67`` (LVT)         100     12     88    34.2 um        10.3 um
+``NAND2x1`` (LVT)         168     10     158   28.1 um        9.2 um
+``NOR2x1`` (LVT)          168     4      164   24.3 um        8.9 um
+``AOI22x1`` (LVT)         84      14     70    48.2 um        11.7 um
+``OAI22x1`` (LVT)         84      10     74    50.3 um        11.0 um
+``AO221x1`` (LVT)         84      13     71    83.6 um        13.8 um
+``XOR2x1`` (LVT)          84      0      84    22.6 um        9.2 um
+``SDFHx2`` (SLVT, late)   16      5      11    200.2 um       86.3 um
+``NOR2x2`` (SLVT, late)   32      3      29    195.4 um       76.4 um
+``INVx2`` (SLVT, late)    32      11     21    197.0 um       79.4 um
+``AO221x2`` (SLVT, late)  32      11     21    194.4 um       78.1 um
+``BUFx4`` (SLVT, late)    16      9      7     196.2 um       79.2 um
+========================  ======  =====  ====  =============  ============
+
+The late kinds stand only in the west band and beside the register block, so
+their reach from the east of the core is large by design. The select gates
+(``AOI22``, ``OAI22`` and ``AO221``) and the buffers are the kinds that a
+further change near the links will run short of: the groups beside the links'
+transforms have given up most of theirs, and the nearest free ones now lie
+in the groups east and south of them.
+
 Status
 ------
 

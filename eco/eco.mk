@@ -115,8 +115,15 @@ eco-equiv: eco-synth $(ECO_LAYOUT_DIR)/htf_sector.final.v
 
 ECO_SIGNOFF := signoff run signoff/htf_sector_eco1.toml
 
-ci-eco: ci-built
-	@$(call ci_step,change to routing,$(MAKE) eco-synth eco-layout eco-route-check)
+# the change stages in series, each from the routed layout of the release
+# before it; the checks of each release then run side by side
+.PHONY: ci-changes
+
+ci-changes: ci-built
+	@$(call ci_step,change stages to routing,$(MAKE) -j 1 eco-synth eco-layout eco-route-check spare-layout \
+	  spare-route-check layer-layout layer-route-check)
+
+ci-eco: ci-changes
 	@$(call ci_step,change equivalence,$(MAKE) eco-equiv)
 	@$(call ci_step,change lock and frozen layout,$(ECO_SIGNOFF) --only lock$(comma)frozen --out build/signoff_eco)
 

@@ -132,3 +132,9 @@ $(LAYER_LAYOUT_DIR)/paths_%.txt: $(LAYER_LAYOUT_DIR)/13_layer_enable.odb eco/pat
 
 layer-paths: $(LAYER_LAYOUT_DIR)/paths_release_1_2.txt $(LAYER_LAYOUT_DIR)/paths_layer_enable.txt
 	@cat $^
+
+ci-layer: ci-changes
+	@$(call ci_step,layer equivalence,$(MAKE) layer-equiv)
+	@$(call ci_step,layer spares and layers,$(MAKE) check-spares-taken check-spares-taken-bad layer-layers layer-layers-bad)
+	@$(call ci_step,layer lock and frozen layout,$(LAYER_SIGNOFF) --only lock$(comma)frozen --out build/signoff_layer)
+include eco/eco3_checks.mk

@@ -240,3 +240,33 @@ proc connect_register_leaves {} {
     puts "layer: [$inst getName] joins [$leaf getName]"
   }
 }
+
+# the chain record follows a scan link through the spare hold buffers that
+# the change lays on it, as well as through buffers and inverters
+proc next_scan_pin {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets here]
+    foreach iterm [$here getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[string match {BUF*} $master] || [string match {INV*} $master] || [string match {HB*} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $found] > 1} {
+    error "layer: [$net getName] reaches [llength $found] scan inputs"
+  }
+  return $found
+}

@@ -124,9 +124,7 @@ spare-layers: $(ECO_LAYOUT_DIR)/htf_sector.final.gds $(SPARE_LAYOUT_DIR)/htf_sec
 
 SPARE_SIGNOFF := signoff run signoff/htf_sector_eco2.toml
 
-# after the change's branch, which builds release 1.1 that this one starts from
-ci-spare: ci-eco
-	@$(call ci_step,spare cells to routing,$(MAKE) spare-layout spare-route-check)
+ci-spare: ci-changes
 	@$(call ci_step,spare equivalence and reach,$(MAKE) spare-equiv check-spares)
 	@$(call ci_step,spare lock and frozen layout,$(SPARE_SIGNOFF) --only lock$(comma)frozen --out build/signoff_spare)
 

@@ -41,3 +41,17 @@ htf_sector_eco2,setup_slack_ns,0.023436
 htf_sector_eco2,synth_cells,73436
 htf_sector_eco2,timed_endpoints,74642
 htf_sector_eco2,wire_length_um,652700
+htf_sector_eco3,bench_readout_cycles,399
+htf_sector_eco3,cell_area_um2,13621.5
+htf_sector_eco3,core_area_um2,29863.6
+htf_sector_eco3,die_area_um2,31655.2
+htf_sector_eco3,excepted_endpoints,24
+htf_sector_eco3,exceptions,7
+htf_sector_eco3,hold_slack_ns,0.002882
+htf_sector_eco3,max_delays_ns,0.709
+htf_sector_eco3,period_ns,0.709
+htf_sector_eco3,power_mw,87.8285
+htf_sector_eco3,setup_slack_ns,0.022091
+htf_sector_eco3,synth_cells,72431
+htf_sector_eco3,timed_endpoints,74702
+htf_sector_eco3,wire_length_um,657799

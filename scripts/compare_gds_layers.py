@@ -96,6 +96,27 @@ def parse_only(tokens, aliases):
     return lambda key: key[0] in numbers or key in keys
 
 
+# a kept layer is held on every datatype of its number, so a name stands for
+# every purpose of the layer (P_SUB for P_SUB.PIN)
+def parse_kept(tokens, aliases):
+    layers = {}
+    for name, keys in aliases.items():
+        layers.setdefault(re.split(r"[.\s]", name)[0], set()).update(key[0] for key in keys)
+    numbers = set()
+    for token in re.split(r"[,\s]+", " ".join(tokens)):
+        if not token:
+            continue
+        if re.fullmatch(r"\d+", token):
+            numbers.add(int(token))
+        elif token.lower() in layers:
+            numbers |= layers[token.lower()]
+        else:
+            raise InputError(f"--kept: no layer of the layer map is named {token}")
+    if not numbers:
+        raise InputError("--kept: no layers given")
+    return numbers
+
+
 # size and kind of every macro, in um
 def read_lef(paths):
     macros = {}
@@ -283,8 +304,8 @@ def parse_arguments():
         description="XOR of two releases' GDS, layer by layer, with the placed cells over every difference",
         epilog="A cell count is the number of placed standard cells of that DEF, fillers and taps included, "
                "whose outline overlaps the layer's differences or a changed label. The exit status is 0 "
-               "when the comparison ran and the --only check passed, 1 when a layer outside --only differs "
-               "and 2 when an input cannot be read.")
+               "when the comparison ran and the --only and --kept checks passed, 1 when a layer outside "
+               "--only or a kept layer differs and 2 when an input cannot be read.")
     parser.add_argument("earlier", help="GDS of the earlier release")
     parser.add_argument("later", help="GDS of the later release")
     parser.add_argument("--top", required=True, help="top cell, flattened in both files")
@@ -298,6 +319,10 @@ def parse_arguments():
     parser.add_argument("--only", action="append", metavar="LAYERS",
                         help="fail if a layer outside this list differs; names (M2, V1, M2.PIN), "
                              "numbers with datatype (20/0) or bare numbers for every datatype")
+    parser.add_argument("--kept", action="append", metavar="LAYERS",
+                        help="fail if one of these layers differs, on any datatype; names of the layer map "
+                             "(Active, M8) or layer numbers. A layer that the map does not name fails too "
+                             "when it differs.")
     parser.add_argument("--rst", help="write the table here as reStructuredText")
     parser.add_argument("--tsv", help="write the table here as tab-separated values")
     parser.add_argument("--threads", type=int, default=8, help="threads of the tiled XOR")
@@ -346,7 +371,7 @@ def compare(arguments, platform, names):
                      format_area(xor.area() * dbu * dbu), str(xor.count()), str(labels)] + counts)
         if changed:
             differing.append(key)
-    return header, rows, differing, len(keys)
+    return header, rows, differing, keys
 
 
 def main():
@@ -360,7 +385,10 @@ def main():
             print("compare_gds_layers: no ASAP7 platform found, layers are not named", file=sys.stderr)
         names, aliases = read_layer_names(platform)
         allowed = parse_only(arguments.only, aliases) if arguments.only else None
-        header, rows, differing, layer_count = compare(arguments, platform, names)
+        if arguments.kept and platform is None:
+            raise InputError("--kept needs the layer map of the platform")
+        kept = parse_kept(arguments.kept, aliases) if arguments.kept else None
+        header, rows, differing, compared = compare(arguments, platform, names)
         elapsed = time.monotonic() - start
 
         table = rst_table(header, rows)
@@ -372,18 +400,37 @@ def main():
     except (InputError, OSError, RuntimeError) as error:
         print(f"compare_gds_layers: {error}", file=sys.stderr)
         return 2
-    print(f"{len(differing)} of {layer_count} layers differ, compared in {elapsed:.0f} s "
+    print(f"{len(differing)} of {len(compared)} layers differ, compared in {elapsed:.0f} s "
           f"with {arguments.threads} threads")
 
-    if allowed is None:
-        return 0
-    outside = [key for key in differing if not allowed(key)]
-    if outside:
-        listed = ", ".join(f"{key[0]}/{key[1]} {names.get(key, '')}".rstrip() for key in outside)
-        print(f"layers outside the list differ: {listed}")
-        return 1
-    print("no layer outside the list differs")
-    return 0
+    def listed(keys):
+        return ", ".join(f"{key[0]}/{key[1]} {names.get(key, '')}".rstrip() for key in keys)
+
+    status = 0
+    if allowed is not None:
+        outside = [key for key in differing if not allowed(key)]
+        if outside:
+            print(f"layers outside the list differ: {listed(outside)}")
+            status = 1
+        else:
+            print("no layer outside the list differs")
+    if kept is not None:
+        held = [key for key in compared if key[0] in kept]
+        absent = sorted(number for number in kept if not any(key[0] == number for key in compared))
+        print(f"kept layers in the files: {listed(held) or 'none'}")
+        if absent:
+            print(f"kept layer numbers in neither file: {', '.join(str(number) for number in absent)}")
+        changed = [key for key in differing if key[0] in kept]
+        unnamed = [key for key in differing if key[0] not in kept and key not in names]
+        if changed:
+            print(f"kept layers differ: {listed(changed)}")
+            status = 1
+        if unnamed:
+            print(f"layers that the layer map does not name differ: {listed(unnamed)}")
+            status = 1
+        if not changed and not unnamed:
+            print(f"no kept layer differs ({len(held)} of the files' layers kept)")
+    return status
 
 
 if __name__ == "__main__":

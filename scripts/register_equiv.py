@@ -3,6 +3,7 @@ import argparse
 import fnmatch
 import gzip
 import os
+import random
 import re
 import subprocess
 import sys
@@ -182,6 +183,7 @@ class Design:
         self.logic = []
         self.instances = {}
         self.cells = {}
+        self.logic_cells = {}
         self.outputs = set()
         self.widths = {}
         self.dropped = 0
@@ -211,6 +213,7 @@ class Design:
             self.cells[name] = (cell, pins)
             if cell_kind(library[cell]) == "logic":
                 self.logic.append(statement)
+                self.logic_cells[name] = (cell, pins)
             else:
                 self.instances[name] = (cell, cell_kind(library[cell]), pins)
         for port in list(ties) + list(drops):
@@ -254,7 +257,7 @@ def box_inputs(cell, pins, name, opened):
 
 
 # each state element cut: its outputs become inputs of the design, its inputs compare points
-def write_cut(design, library, extra_points, extra_inputs, clones, path):
+def write_cut(design, library, extra_points, extra_inputs, clones, path, inverted=()):
     state_inputs = dict(extra_inputs)
     points = dict(extra_points)
     assigns = []
@@ -265,11 +268,17 @@ def write_cut(design, library, extra_points, extra_inputs, clones, path):
             state = escaped(source + "/state")
             if source == name:
                 state_inputs[source + "/state"] = 1
+            if name in inverted:
+                state = "(~" + state + ")"
             names = pin_values(cell, pins, state, name, state_inputs)
             for pin, info in cell["pins"].items():
                 if info["direction"] == "output" and pins.get(pin):
                     assigns.append((pins[pin], liberty_expression(info["function"], names)))
-            for point, expression in register_points(cell, pins, state, name, state_inputs).items():
+            register = register_points(cell, pins, state, name, state_inputs)
+            if name in inverted:
+                register = {"next_state": "~(" + register["next_state"] + ")", "clocked_on": register["clocked_on"],
+                            "clear": register["preset"], "preset": register["clear"]}
+            for point, expression in register.items():
                 points[name + "/" + point] = (1, expression)
         else:
             for pin, info in cell["pins"].items():
@@ -392,6 +401,249 @@ def pair(reference, netlist, library, clone_suffix):
     return clones
 
 
+def read_register_map(path):
+    pairs = []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise NoAnswer(f"the register map cannot be read: {error}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) != 2:
+            raise NoAnswer(f"{path}:{number}: line not understood: {line.strip()}")
+        pairs.append((plain(fields[0]), plain(fields[1])))
+    if not pairs:
+        raise NoAnswer(f"{path} pairs no register")
+    for index in (0, 1):
+        names = [pair[index] for pair in pairs]
+        twice = sorted({name for name in names if names.count(name) > 1})
+        if twice:
+            raise NoAnswer(f"{path} names {twice[0]} twice")
+    return pairs
+
+
+# a taken spare flop takes the name of the register that it implements; the
+# synthesized name carries the kind of flop after a $, so the base name is matched
+def apply_register_map(pairs, reference, netlist):
+    by_base = {}
+    for name, (cell, kind, pins) in reference.instances.items():
+        if kind == "register":
+            by_base.setdefault(name.split("$", 1)[0], []).append(name)
+    mapped = {}
+    for instance, register in pairs:
+        if netlist.instances.get(instance, (None, None))[1] != "register":
+            raise NoAnswer(f"the map names {instance}, which is no clocked register of the netlist")
+        found = by_base.get(register, [])
+        if len(found) != 1:
+            raise NoAnswer(f"the map names {register}, which is {len(found)} registers of the reference")
+        if found[0] in netlist.instances:
+            raise NoAnswer(f"the map names {register} for {instance}, but the netlist holds {found[0]} itself")
+        mapped[found[0]] = instance
+    for target, instance in mapped.items():
+        netlist.instances[target] = netlist.instances.pop(instance)
+    return mapped
+
+
+def net_key(net):
+    return plain(net.strip())
+
+
+def compile_function(text, pins):
+    names = dict((pin, "v[%d]" % index) for index, pin in enumerate(pins))
+    expression = liberty_expression(text, names).replace("1'b0", "0").replace("1'b1", "mask")
+    return eval("lambda v, mask: " + expression)
+
+
+# bit-parallel evaluation of a netlist on random words, from the cut inputs of
+# the equivalence model (ports, register states and box outputs)
+class Simulator:
+    WIDTH = 1024
+
+    def __init__(self, design, library, clones, words):
+        self.library = library
+        self.clones = clones
+        self.words = words
+        self.mask = (1 << self.WIDTH) - 1
+        self.functions = {}
+        self.driver = {}
+        for name, (cell, pins) in design.logic_cells.items():
+            for pin, info in library[cell]["pins"].items():
+                if info["direction"] == "output" and pins.get(pin):
+                    self.driver[net_key(pins[pin])] = ("logic", name, cell, pin, pins)
+        for name, (cell, kind, pins) in design.instances.items():
+            for pin, info in library[cell]["pins"].items():
+                if info["direction"] == "output" and pins.get(pin):
+                    self.driver[net_key(pins[pin])] = (kind, name, cell, pin, pins)
+        for statement in design.declarations:
+            simple = re.fullmatch(r"\s*assign\s+(" + NET_NAME.pattern + r")\s*=\s*(" + NET_NAME.pattern + r"|"
+                                  + CONSTANT.pattern + r")\s*", statement)
+            if simple:
+                self.driver[net_key(simple.group(1))] = ("assign", simple.group(2))
+        self.ties = dict((port, self.mask if value == "1" else 0) for port, value in design.ties.items())
+
+    def function(self, cell, pin, kind):
+        key = (cell, pin, kind)
+        if key not in self.functions:
+            info = self.library[cell]
+            pins = list(info["pins"])
+            if kind == "next_state":
+                text = info["ff"]["next_state"]
+            else:
+                text = info["pins"][pin]["function"]
+            variables = pins + (info["ff"]["vars"] if info["ff"] else [])
+            self.functions[key] = (compile_function(text, variables), pins)
+        return self.functions[key]
+
+    def word(self, key):
+        if key not in self.words:
+            self.words[key] = random.Random(key).getrandbits(self.WIDTH)
+        return self.words[key]
+
+    def state(self, name, inverted):
+        value = self.word(self.clones.get(name, name) + "/state")
+        return value ^ self.mask if name in inverted else value
+
+    def inputs(self, entry):
+        if entry[0] == "assign":
+            return [net_key(entry[1])] if not CONSTANT.fullmatch(entry[1].strip()) else []
+        kind, name, cell, pin, pins = entry
+        if kind != "logic":
+            return []
+        return [net_key(pins[other]) for other, info in self.library[cell]["pins"].items()
+                if info["direction"] != "output" and pins.get(other)]
+
+    def constant(self, net):
+        match = re.fullmatch(r"\d*'b([01])", net)
+        return None if not match else (self.mask if match.group(1) == "1" else 0)
+
+    def compute(self, net, memo, inverted):
+        if self.constant(net) is not None:
+            return self.constant(net)
+        if net.split("[")[0] in self.ties:
+            return self.ties[net.split("[")[0]]
+        entry = self.driver.get(net)
+        if entry is None:
+            return self.word("net " + net)
+        if entry[0] == "assign":
+            source = entry[1].strip()
+            return self.constant(source) if self.constant(source) is not None else memo[net_key(source)]
+        kind, name, cell, pin, pins = entry
+        if kind == "box":
+            return self.word(self.clones.get(name, name) + "/" + pin)
+        function, order = self.function(cell, pin, "output")
+        values = []
+        for other in order:
+            if kind != "logic" or self.library[cell]["pins"][other]["direction"] == "output":
+                values.append(0)
+            elif pins.get(other):
+                values.append(memo[net_key(pins[other])])
+            else:
+                values.append(self.word(name + "/" + other + "/open"))
+        if kind == "register":
+            state = self.state(name, inverted)
+            values += [state, state ^ self.mask]
+        return function(values, self.mask) & self.mask
+
+    def value(self, net, memo, inverted):
+        stack = [net]
+        visiting = set()
+        while stack:
+            here = stack[-1]
+            if here in memo:
+                stack.pop()
+                continue
+            entry = self.driver.get(here)
+            waiting = [other for other in (self.inputs(entry) if entry else []) if other not in memo]
+            if waiting and here not in visiting:
+                visiting.add(here)
+                stack.extend(other for other in waiting if other not in visiting)
+                continue
+            memo[here] = self.word("loop " + here) if waiting else self.compute(here, memo, inverted)
+            stack.pop()
+        return memo[net]
+
+    def next_state(self, name, instances, memo, inverted):
+        cell, kind, pins = instances[name]
+        function, order = self.function(cell, None, "next_state")
+        values = []
+        for pin in order:
+            if self.library[cell]["pins"][pin]["direction"] == "output":
+                values.append(0)
+            elif pins.get(pin):
+                values.append(self.value(net_key(pins[pin]), memo, inverted))
+            else:
+                values.append(self.word(name + "/" + pin + "/open"))
+        state = self.state(name, inverted)
+        value = function(values + [state, state ^ self.mask], self.mask) & self.mask
+        return value ^ self.mask if name in inverted else value
+
+    # registers whose state reaches the pins of a register through logic
+    def support(self, name, instances):
+        cell, kind, pins = instances[name]
+        found = set()
+        nets = [net_key(net) for pin, net in pins.items()
+                if self.library[cell]["pins"].get(pin, {}).get("direction") != "output" and net.strip()]
+        seen = set(nets)
+        while nets:
+            entry = self.driver.get(nets.pop())
+            if entry is None:
+                continue
+            if entry[0] == "register":
+                found.add(entry[1])
+            for other in self.inputs(entry):
+                if other not in seen:
+                    seen.add(other)
+                    nets.append(other)
+        return found
+
+
+# a taken flop can store the complement of its register: each mapped flop takes
+# the polarity under which its next state agrees with the reference on random
+# words. A wrong choice can only make the proof that follows fail.
+def mapped_polarity(reference, netlist, library, clones, mapped):
+    words = {}
+    reference_model = Simulator(reference, library, clones, words)
+    netlist_model = Simulator(netlist, library, clones, words)
+    names = sorted(mapped)
+    choices = {}
+    for name in names:
+        wanted = reference_model.next_state(name, reference.instances, {}, ())
+        related = sorted((netlist_model.support(name, netlist.instances) & set(names)) | {name})
+        if len(related) > 10:
+            print(f"equivalence: {mapped[name]} reads {len(related)} mapped flops, its polarity is left to the proof")
+            continue
+        fits = []
+        for bits in range(1 << len(related)):
+            inverted = {other for index, other in enumerate(related) if bits >> index & 1}
+            if netlist_model.next_state(name, netlist.instances, {}, inverted) == wanted:
+                fits.append(frozenset(inverted))
+        if fits:
+            choices[name] = (related, fits)
+        else:
+            print(f"equivalence: no polarity of {mapped[name]} lets its next state agree with {name}")
+
+    chosen = {}
+
+    def settle(position):
+        if position == len(names):
+            return True
+        for value in (False, True):
+            chosen[names[position]] = value
+            if all(any(all((other in fit) == chosen[other] for other in related if other in chosen) for fit in fits)
+                   for related, fits in choices.values()):
+                if settle(position + 1):
+                    return True
+        del chosen[names[position]]
+        return False
+
+    if not settle(0):
+        print("equivalence: no polarity of the mapped flops lets their next states agree together")
+        return set()
+    return {name for name, value in chosen.items() if value}
+
+
 def run(command, log, limit):
     with open(log, "w") as handle:
         try:
@@ -414,6 +666,8 @@ def main():
     parser.add_argument("--drop-cells", action="append", default=[], help="pattern of cells without pins")
     parser.add_argument("--clone-suffix", default=r"_clone[0-9]+")
     parser.add_argument("--time-limit", type=int, default=1200)
+    parser.add_argument("--register-map", help="taken spare flops of the netlist and the register that each "
+                                               "implements, one pair a line")
     args = parser.parse_args()
     start = time.time()
     os.makedirs(args.work, exist_ok=True)
@@ -438,7 +692,14 @@ def main():
             print(f"equivalence: {name} has a tied clock and its output is read")
         print(f"equivalence: FAIL, {len(misused)} registers with a tied clock drive logic")
         return 1
+    mapped = apply_register_map(read_register_map(args.register_map), reference, netlist) if args.register_map else {}
     clones = pair(reference, netlist, library, args.clone_suffix)
+    inverted = mapped_polarity(reference, netlist, library, clones, mapped) if mapped else set()
+    if mapped:
+        print(f"equivalence: {len(mapped)} taken flops paired by the map, {len(inverted)} of them store the "
+              f"complement of their register")
+        for name in sorted(mapped):
+            print(f"equivalence:   {mapped[name]} as {name}{', complement' if name in inverted else ''}")
 
     # a clone must load what its source loads in the reference
     clone_points = {}
@@ -457,7 +718,7 @@ def main():
     shapes = {
         "reference": write_cut(reference, library, clone_points, clone_inputs, clones,
                                os.path.join(args.work, "reference.cut.v")),
-        "netlist": write_cut(netlist, library, {}, {}, clones, os.path.join(args.work, "netlist.cut.v")),
+        "netlist": write_cut(netlist, library, {}, {}, clones, os.path.join(args.work, "netlist.cut.v"), inverted),
     }
     if shapes["reference"] != shapes["netlist"]:
         for role, other in (("reference", "netlist"), ("netlist", "reference")):
