@@ -547,17 +547,18 @@ unchanged-releases:
 
 # routed DEF and GDS of releases 1.0 and 1.1 against the digests of release
 # 1.2's release run; the bad case holds release 1.2's layout against release
-# 1.1's digests and must be refused
+# 1.1's digests and must be refused. The change folders are named in the
+# includes at the end, so their prerequisites expand late.
 UNCHANGED_DIGESTS := runs/release_1_2_digests.txt
 UNCHANGED_LOG := build/unchanged
 
-check-unchanged: $(LAYOUT_DIR)/htf_sector.final.gds $(ECO_LAYOUT_DIR)/htf_sector.final.gds scripts/layout_digest.py
+check-unchanged: $(LAYOUT_DIR)/htf_sector.final.gds $$(ECO_LAYOUT_DIR)/htf_sector.final.gds scripts/layout_digest.py
 	@mkdir -p $(UNCHANGED_LOG)
 	$(PYTHON) scripts/layout_digest.py --against $(UNCHANGED_DIGESTS) \
 	  --release 1.0 $(LAYOUT_DIR)/htf_sector.final.def $(LAYOUT_DIR)/htf_sector.final.gds \
 	  --release 1.1 $(ECO_LAYOUT_DIR)/htf_sector.final.def $(ECO_LAYOUT_DIR)/htf_sector.final.gds
 
-check-unchanged-bad: $(SPARE_LAYOUT_DIR)/htf_sector.final.gds scripts/layout_digest.py
+check-unchanged-bad: $$(SPARE_LAYOUT_DIR)/htf_sector.final.gds scripts/layout_digest.py
 	@mkdir -p $(UNCHANGED_LOG)
 	@$(PYTHON) scripts/layout_digest.py --against $(UNCHANGED_DIGESTS) \
 	  --release 1.1 $(SPARE_LAYOUT_DIR)/htf_sector.final.def $(SPARE_LAYOUT_DIR)/htf_sector.final.gds \
