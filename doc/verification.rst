@@ -269,6 +269,82 @@ design flop. Each has a bad case that it must refuse (``check-spares-bad``,
 every chain and the clock tree check ran on the layout of release 1.2 with
 its 184 spare flops left out by connectivity.
 
+Release 1.3
+-----------
+
+The model of release 1.3 holds ``LAYER_ENABLE``, copies it into each event
+after the AXI write of the edge that samples the accepted sync, and lets a stub
+of a disabled layer cast no vote while it is still stored, indexed and counted
+when it overflows. Each expected stub word carries its layer, link and index,
+so a wrong pointer is named by the check ``stub_pointer``. The patch of release
+1.3 (``eco/layer_enable.patch``) changes one line of the release 1.0 runs:
+``config`` writes 0x3F to ``LAYER_ENABLE`` after its sweep of the register
+map. The other nine runs of release 1.0 are unchanged and run at the reset
+value. Within sign-off's twelve runs, ``banks`` and ``links`` of release 1.1
+run together as ``banks_links`` (banks first, since its drop totals count from
+the start of the run), and the new parts together as ``layers``. Each part can
+still run alone.
+
+==============  =====================================================  =======================
+Part            Stimulus                                               Finding or rule
+==============  =====================================================  =======================
+layer_alone     reset value, data bits, every partial strobe,          a layer disabled,
+                address bits 1:0, a read and a write at one edge;      register map
+                each layer disabled alone for an event at thresholds
+                4, 5 and 6, then layer 2 alone, no layer and every
+                layer, with cells of 3 to 6 layers, a duplicate pair
+                that a later stub of the layer breaks, stubs of the
+                layer ahead of others on one link, a flood of bank 8
+                that drops exactly when the layer votes, and 70
+                stubs on one link
+layer_boundary  21 events with a write 2 edges before, at and 2 edges  M2, the sync-edge rule
+                after a sync on an ``axi_clk`` edge, and 3 or 1 edges
+                either side of a sync between them, both directions
+                and random masks, with a stub of the written layer in
+                the cycle before the sync, with it and 6 cycles later
+layer_overflow  a disabled stub as the 64th on a link, a voting 65th   overflow, re-enable,
+                that is dropped, five disabled stubs after it, a       layers 6 and 7
+                re-enable during an event, link 3 off with layers 1
+                and 4, and layers 6 and 7 with the register at all
+                ones and at zero
+layer_random    12 events with random masks (0, a single layer and     random
+                0x3F among them), thresholds and bend constants, the
+                next event's registers written during each event, and
+                every counter read after each event
+layer_reset     an AXI reset during an event with a mask in place, an  AXI and core resets
+                event accepted during an AXI reset, and a core reset
+                that leaves the register as it stands
+==============  =====================================================  =======================
+
+The twelve runs take 8.1 s of simulation together and pass in both
+simulators; ``layers``, ``config`` and ``random`` pass with seeds 1 to 40 in the
+two-state simulator. Copies of the RTL with one fault each in the new logic
+(the copy used in the cycle of the sync, the register used after it, the copy
+loaded one or two cycles late, no AXI reset, a wrong recode, the last layer not
+decoded, a wrong write or read field) all fail ``layers``. Two further faults
+change nothing at the ports and were not caught.
+
+The clock-gate bench checks that each gate opens whenever its unit has work,
+as well as that it stops when the unit is idle, which kills the two control
+mutants of the clock-gate enables that the main bench leaves alive.
+
+The two faults of release 1.1 that no port shows (a stub on a disabled link
+written to the stub store, and one counted into the stub index) are patches
+in ``tests/faults``. With either planted, the main bench passes: the link
+enable holds for the whole event, so no cell of that event points to the
+stored stub, a later event writes each entry before it is read, and the index
+restarts at the next sync. The main bench may not look inside the design, so a
+second bench (``htf_link_tb``) binds a probe into each link unit. Each probe
+keeps its own copy of the port valid and of the event's link enable, and
+asserts that the stub store is written only at the edge after an accepted
+stub, never after a stub on a disabled link, and that such a stub leaves the
+stub index where it was. Four events with the masks 0101, 1010 (rewritten to
+0101 while open), 0000 and 1111 carry stubs on every link from the sync cycle
+on. It passes on the RTL and fails with each fault planted (420 and 208
+errors), and sign-off plants both as faults of the release 1.3
+configuration. Like the clock-gate bench it runs on the RTL alone, since its
+probes do not attach to a flat netlist.
+
 Unit tests
 ----------
 

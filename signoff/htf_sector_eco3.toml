@@ -48,3 +48,20 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 400
+
+
+# the link unit's stub store write and stub index, seen from probes bound into
+# each link unit, which the main bench may not reach
+[[extra_bench]]
+top = "htf_link_tb"
+files = ["build/eco3/src/model/htf_model_pkg.sv", "tests/htf_link_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+# two faults of release 1.1's link unit that no port shows
+[[fault]]
+patch = "tests/faults/link_store_disabled.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/link_index_disabled.patch"
+fails = "bench"
