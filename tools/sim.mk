@@ -18,7 +18,7 @@ POPPY_FLAGS := --timescale 1ns/1ps --threads $(SIM_JOBS) --build-threads $(SIM_J
 sim_passed = grep -v '^- ' $(1) | tail -n 1 | grep -qx '$(2)' && ! grep -q -e 'BENCH FAIL' -e 'TEST FAIL' -e '^%Error' -e '^ERROR' $(1)
 sim_tool = command -v $(1) > /dev/null || { echo "$(1) not found"; exit 1; }
 
-.PHONY: bench bench-four-state latency xprop sim-selftest
+.PHONY: bench bench-four-state latency xprop link-bench sim-selftest
 
 $(SIM_DIR)/verilator/obj/Vhtf_tb: $(SIM_SOURCES) tb/htf_tb.sv
 	@$(call sim_tool,$(VERILATOR))
@@ -72,6 +72,25 @@ xprop: $(SIM_SOURCES) tb/htf_xprop_tb.sv
 	@timeout 300 $(POPPY) sim -f $(SIM_DIR)/xprop/xprop.f --top htf_xprop_tb $(POPPY_FLAGS) > $(SIM_DIR)/xprop/run.log 2>&1 \
 	  && $(call sim_passed,$(SIM_DIR)/xprop/run.log,TEST PASS) \
 	  && tail -2 $(SIM_DIR)/xprop/run.log || { tail -5 $(SIM_DIR)/xprop/run.log; exit 1; }
+
+# the bench with probes bound into the link units, from the root's tests folder
+LINK_BENCH ?= tests/htf_link_tb.sv
+
+$(SIM_DIR)/link/obj/Vhtf_link_tb: $(SIM_SOURCES) $(LINK_BENCH)
+	@$(call sim_tool,$(VERILATOR))
+	mkdir -p $(SIM_DIR)/link
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module htf_link_tb -Mdir $(SIM_DIR)/link/obj $^ > $(SIM_DIR)/link/build.log 2>&1 \
+	  || { tail -20 $(SIM_DIR)/link/build.log; exit 1; }
+
+link-bench: $(SIM_DIR)/link/obj/Vhtf_link_tb
+	@failed=0; \
+	for seed in 1 2; do \
+	  log=$(SIM_DIR)/link/seed$$seed.log; \
+	  timeout 60 $< +seed=$$seed +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  if $(call sim_passed,$$log,BENCH PASS); then echo "pass  link bench, seed $$seed"; \
+	  else grep -m 3 -e '^ERROR' -e 'BENCH FAIL' $$log; echo "FAIL  link bench, seed $$seed ($$log)"; failed=1; fi; \
+	done; \
+	exit $$failed
 
 # each check must fail on a bad input: an unknown run, a latency limit below the design's, no reset
 sim-selftest: $(SIM_DIR)/verilator/obj/Vhtf_tb $(SIM_DIR)/latency/obj/Vhtf_latency_tb
