@@ -101,6 +101,7 @@ layer-own-checks: layer-views
 	$(LAYER_MAKE) stage-report STAGE_DB=11_eco CLOCK_TREE_BUILT=1
 	$(MAKE) check-spares-taken check-spares-taken-bad layer-layers layer-layers-bad
 	$(MAKE) -C $(LAYER_SRC) -f $(abspath tools/sim.mk) latency xprop SIM_DIR=$(abspath $(LAYER_DIR))/sim
+	$(MAKE) layer-link-bench
 
 # the rtl with both patches against its synthesis with the equivalence
 # checker, and the changed routed netlist against that synthesis, with each
@@ -138,3 +139,10 @@ ci-layer: ci-changes
 	@$(call ci_step,layer spares and layers,$(MAKE) check-spares-taken check-spares-taken-bad layer-layers layer-layers-bad)
 	@$(call ci_step,layer lock and frozen layout,$(LAYER_SIGNOFF) --only lock$(comma)frozen --out build/signoff_layer)
 include eco/eco3_checks.mk
+
+# the bench that binds probes into the link units, on the sources of release 1.3
+.PHONY: layer-link-bench
+
+layer-link-bench:
+	$(MAKE) -C $(LAYER_SRC) -f $(abspath tools/sim.mk) link-bench SIM_DIR=$(abspath $(LAYER_DIR))/sim \
+	  LINK_BENCH=$(abspath tests/htf_link_tb.sv)

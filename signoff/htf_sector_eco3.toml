@@ -57,11 +57,14 @@ top = "htf_link_tb"
 files = ["build/eco3/src/model/htf_model_pkg.sv", "tests/htf_link_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
-# two faults of release 1.1's link unit that no port shows
+# two faults of release 1.1's link unit that no port shows, caught by the
+# probe bench, which sign-off's bench check does not run
 [[fault]]
 patch = "tests/faults/link_store_disabled.patch"
-fails = "bench"
+command = "make layer-link-bench"
+says = "FAIL  link bench"
 
 [[fault]]
 patch = "tests/faults/link_index_disabled.patch"
-fails = "bench"
+command = "make layer-link-bench"
+says = "FAIL  link bench"
