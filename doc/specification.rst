@@ -728,34 +728,43 @@ no gate, nor does the window path into ``bc_valid``.
 
 Release 1.3 is made as a change on the final routed database of release 1.2
 from its spare cells alone, so that every layer below V0, every fill cell and
-the power mesh stay as released. The netlist of the change follows the RTL
-above, in the shape that keeps the late paths short:
+the power mesh stay as released. The netlist of the change computes the RTL
+above in the shape that the spares near the links allow. The event's register
+is formed once, ahead of the select, so that each link needs one select and
+not two, and the accept enters four gates ahead of ``t1_layer``, within the
+stage's margin:
 
 ===================  ====================================================================
 Part                 Cells
 ===================  ====================================================================
-register             6 spare scan flops on ``axi_clk``, each with the next state
-                     (write, hold or AXI reset) in one ``AO221`` and an inverter on its
-                     output, since the spare flops have only an inverted output
+register             6 spare scan flops on ``axi_clk`` among the event control, each with
+                     the next state (write, hold or AXI reset) in one ``AO221`` and an
+                     inverter on its output, since the spare flops have only an
+                     inverted output
 write and read       the word-6 address decode of the write and the read from spare
                      ``NAND2``, ``NOR2`` and inverters, the responses made OKAY at the
                      address, and the read data ORed into bits 5:0 of the read data flops
-event copy           6 spare scan flops on ``clk`` beside the event control, loaded on
-                     the accept through one ``AOI22`` each, which stores the complement
-                     so that the flop's output is the copy itself
-accept               one spare buffer on the accept net and one inverter after it, so
-                     that the accept net gains a single pin
+event register       6 spare scan flops on ``clk`` beside the event control, each with
+                     one ``AOI22`` that forms the complement of ``fill_layer_enable``
+                     (the register with ``evt_accept``, the copy after it) and stores it,
+                     so that the flop's output is the copy itself; a spare buffer for each
+                     bit drives the four links
+accept               one spare buffer on the accept net, and its complement from a spare
+                     ``NAND2`` on the accept gate's two inputs, so that the accept net
+                     gains a single pin
 select, each link    each layer field bit through one spare buffer, with an inverter for
-                     its complement; a 6-to-1 select by layer of the register and one of
-                     the copy, each of five 2-to-1 select gates
-recode, each link    one ``AO221`` on each of ``t1_layer`` bits 2 and 1, which ORs the
-                     field bit with ``evt_accept`` AND NOT the register's bit, or NOT
-                     ``evt_accept`` AND NOT the copy's bit: the accept enters at this
-                     last gate
+                     its complement, and a 6-to-1 select by layer of the event register's
+                     complement from five 2-to-1 select gates (``AOI22``, ``OAI22`` or
+                     ``AO221``, whichever free one stands nearest, with its sense followed)
+recode, each link    one gate on each of ``t1_layer`` bits 2 and 1: the field bit OR the
+                     layer's complement, or the field bit's complement NAND the layer's
+                     bit, as the select's sense gives it
 ===================  ====================================================================
 
-The taken flops join the nearest leaf of the ungated tree of their clock, and
-their scan pins a chain of that clock through a spare hold buffer. The six
+The taken flops join the nearest leaf of the ungated tree of their clock that
+drives flops alone (a leaf that also feeds clock gates stands a level higher
+and arrives over 100 ps early), and their scan pins a chain of that clock
+through a spare hold buffer. The six
 event copies join six different ``clk`` chains, each the shortest when it is
 stitched, so the ``clk`` chains stay within one flop of each other, and the six
 register flops join the ``axi_clk`` chain. The change's record, the spares it
