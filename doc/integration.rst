@@ -539,3 +539,14 @@ drop 1.68% on ``VDD`` and 1.90% on ``VSS``, and every placed cell within
 are those of release 1.2. Its ports, pins and outline are those of release
 1.0, and its timing models were compared with flat timing of the routed block
 in the same run, every figure within 5 ps.
+
+Release 1.3 (commit efe03dc) adds ``LAYER_ENABLE`` from the spare cells of
+release 1.2, with its ports, pins, outline, placement, base layers and power
+layers those of release 1.2. Its own checks and equivalence passed in the
+release run of commit efe03dc, and its recorded sign-off on the same layout
+passed every check but equiv, where sign-off leaves bits of bank 2's drop
+counter undecided (a fault of the tool, listed in ``signoff/pending``), and the
+bench checks, since mended. It has no release verdict yet (record
+*Release 1.3*). Worst setup slack +22.1 ps at SS and worst hold slack +2.9 ps
+at FF, static IR drop 1.68% on ``VDD`` and 1.90% on ``VSS``, 87.8 mW. Its
+hand-off views are built the same way in ``build/eco3/views``.

@@ -62,6 +62,49 @@ project's copy of the locked files equals them.
 Release 1.3
 -----------
 
-Release 1.3's sign-off began at 14:16 with the others. Its bench was compiled
-last, from 15:14, behind release 1.2's checks, and its checks, its own checks
-and its equivalence had not ended when this record was last written.
+Release 1.3's first sign-off in the run began at 14:16 with the others. While
+the memory in use stood at 42 GB (14:20, with CI's function step still running
+on the machine), its timing, DRC, routing, equivalence, RTL, power and mutants
+checks stopped writing at 14:22: the session of static timing at SS in the
+functional mode left no log, and no process of those checks remained, while
+the sign-off waited. Its bench was compiled from 15:14. It had printed seven
+checks, all passing, when it was ended at 15:51, and ``make`` reported the
+branch as failed (exit 143). Its own checks and equivalence then ran and
+passed: the floorplan, clock tree, cells, clones, views (every figure within
+5 ps), scan shift through 16 chains in both simulators, the stage report, the
+spare check of a release that takes spares and its bad case, the layer
+comparison (no kept layer differs) and its bad case, the probe bench with
+both seeds, the latency and four-state tests, the equivalence checker on the
+RTL and the open-tool pairing of the routed netlist (390 s) with its bad case.
+
+The sign-off of release 1.3 was then run again at 15:51, alone, in the same
+clone and build folder with the same command
+(``signoff run signoff/htf_sector_eco3.toml -j 4 --release``).
+
+When this record was last committed, at 16:50, the second sign-off had passed
+size, placement, structure, design, frozen, LVS and grid and was compiling its
+benches, one at a time, so release 1.3 has no verdict of the release run in
+this record. Its last whole sign-off is the recorded run on commit b14428a,
+whose layout is the same as that of commit efe03dc (the same routed DEF) and
+whose figures are in ``runs/signoff.csv``::
+
+  SIGNOFF FAIL htf_sector_eco3 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, equiv
+
+Its bench, coverage, mutants and gatesim checks failed on release 1.1's
+``config`` run, which still took the address of ``LAYER_ENABLE`` for an unused
+one. The bench of commit efe03dc writes ``LAYER_ENABLE`` in that run, and
+sign-off's design, bench and coverage checks pass on it (16 of 16 and 100% of
+lines and branches), as do its mutants with the extra benches in CI (30 of 30,
+and 20 of 20 in control logic). Its equiv failed on the undecided bits of
+bank 2's drop counter, the item that ``signoff/pending`` lists as a fault of
+the tool. With ``--release`` that item fails the run, so release 1.3 cannot end
+``SIGNOFF PASS`` until the tool decides it.
+
+Not run
+-------
+
+* The sign-off of releases 1.0 and 1.1 in this run: their layouts were shown
+  equal to release 1.2's release run instead.
+* A verdict of release 1.3's sign-off in the release run (above).
+* CI again on commit efe03dc, which adds the probe bench to the commit that CI
+  ran on (78ead07).
