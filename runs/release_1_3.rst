@@ -81,7 +81,7 @@ The sign-off of release 1.3 was then run again at 15:51, alone, in the same
 clone and build folder with the same command
 (``signoff run signoff/htf_sector_eco3.toml -j 4 --release``).
 
-When this record was last committed, at 16:50, the second sign-off had passed
+When this record was last committed, at 16:44, the second sign-off had passed
 size, placement, structure, design, frozen, LVS and grid and was compiling its
 benches, one at a time, so release 1.3 has no verdict of the release run in
 this record. Its last whole sign-off is the recorded run on commit b14428a,
