@@ -324,9 +324,19 @@ loaded one or two cycles late, no AXI reset, a wrong recode, the last layer not
 decoded, a wrong write or read field) all fail ``layers``. Two further faults
 change nothing at the ports and were not caught.
 
-The clock-gate bench checks that each gate opens whenever its unit has work,
-as well as that it stops when the unit is idle, which kills the two control
-mutants of the clock-gate enables that the main bench leaves alive.
+The clock-gate bench checks that each gate opens whenever its unit has work:
+a transform gate at the two or three edges after a stub, a column gate at a
+vote or a request, a queue gate when requests arrive or entries are held, a
+free entry at every edge with requests, and every gate through the core reset.
+The two control mutants of the clock-gate enables that the main bench leaves
+alive hold a gate open (``htf_transform.sv`` line 144 and
+``htf_bank_queue.sv`` line 269, each stuck at 1), so the bench's older checks
+that a gate stops when its unit is idle catch them, and the new checks catch
+further mutants of the gate enables in other draws that the stop checks
+missed. Sign-off's mutants were run on these benches only with the ``config``
+run of release 1.1, before the bench of release 1.3; the draws with the bench
+of release 1.3 were not run separately, apart from CI's default draw (30 of 30
+and 20 of 20 with the extra benches).
 
 The two faults of release 1.1 that no port shows (a stub on a disabled link
 written to the stub store, and one counted into the stub index) are patches
