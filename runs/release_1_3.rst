@@ -83,8 +83,8 @@ clone and build folder with the same command
 
 When this record was last committed, at 16:44, the second sign-off had passed
 size, placement, structure, design, frozen, LVS and grid and was compiling its
-benches, one at a time, so release 1.3 has no verdict of the release run in
-this record. Its last whole sign-off is the recorded run on commit b14428a,
+benches, one at a time. At 17:16 it had also passed crossings and was still
+compiling, so release 1.3 has no verdict of the release run in this record. Its last whole sign-off is the recorded run on commit b14428a,
 whose layout is the same as that of commit efe03dc (the same routed DEF) and
 whose figures are in ``runs/signoff.csv``::
 
