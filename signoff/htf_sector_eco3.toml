@@ -49,13 +49,12 @@ max = 0
 figure = "nets_rerouted"
 max = 400
 
-
-# the link unit's stub store write and stub index, seen from probes bound into
-# each link unit, which the main bench may not reach
-[[extra_bench]]
-top = "htf_link_tb"
-files = ["build/eco3/src/model/htf_model_pkg.sv", "tests/htf_link_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
+# The probe bench (tests/htf_link_tb.sv), which asserts the link unit's stub
+# store write and stub index, is not an extra bench: its probes bind into the
+# link unit of the RTL hierarchy, and the mutants check simulates the RTL as
+# synthesis reads it, where no probe attaches and its runs fail with no mutant
+# on. It runs as the project's own check (make layer-link-bench) and as the
+# command of the two faults below.
 
 # two faults of release 1.1's link unit that no port shows, caught by the
 # probe bench, which sign-off's bench check does not run
