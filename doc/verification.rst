@@ -336,7 +336,19 @@ further mutants of the gate enables in other draws that the stop checks
 missed. Sign-off's mutants were run on these benches only with the ``config``
 run of release 1.1, before the bench of release 1.3; the draws with the bench
 of release 1.3 were not run separately, apart from CI's default draw (30 of 30
-and 20 of 20 with the extra benches).
+and 20 of 20 with the extra benches, CI on commit 78ead07).
+
+Over sign-off's default draw and eleven further draws (seeds 1 to 11), eleven
+mutants fell in the logic of ``LAYER_ENABLE``. Against the bench of release
+1.1 with its ``config`` run left out, five of them survived: bit 5 of the
+event copy stuck at 1 (default draw), bit 2 of the layer constant inverted in
+the compare of links 2 and 3 (seeds 2 and 4), the write condition of the
+register inverted (seed 7) and the accept stuck at 1 as the condition of the
+event copy (seed 10). In CI's default draw with the bench of release 1.3, the
+first of them was caught by ``layers``. The other four were not run against the
+bench of release 1.3, whose ``layers`` run has the stimulus that each needs
+(layers disabled on every link, the register read back after writes, and
+writes while an event is open), so whether it catches them is not known.
 
 The two faults of release 1.1 that no port shows (a stub on a disabled link
 written to the stub store, and one counted into the stub index) are patches
@@ -353,7 +365,12 @@ stub index where it was. Four events with the masks 0101, 1010 (rewritten to
 on. It passes on the RTL and fails with each fault planted (420 and 208
 errors), and sign-off plants both as faults of the release 1.3
 configuration. Like the clock-gate bench it runs on the RTL alone, since its
-probes do not attach to a flat netlist.
+probes do not attach to a flat netlist. Unlike the clock-gate bench it is not
+an extra bench of sign-off: the mutants check simulates the RTL as synthesis
+reads it, in which no probe attaches, so with the probe bench listed the check
+failed with no mutant on (``no probe in link 0``, CI on commit efe03dc). It
+runs as an own check (``make layer-link-bench``) and as the command by which
+sign-off's faults check plants both faults.
 
 Unit tests
 ----------
