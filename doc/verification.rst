@@ -344,11 +344,30 @@ mutants fell in the logic of ``LAYER_ENABLE``. Against the bench of release
 event copy stuck at 1 (default draw), bit 2 of the layer constant inverted in
 the compare of links 2 and 3 (seeds 2 and 4), the write condition of the
 register inverted (seed 7) and the accept stuck at 1 as the condition of the
-event copy (seed 10). In CI's default draw with the bench of release 1.3, the
-first of them was caught by ``layers``. The other four were not run against the
-bench of release 1.3, whose ``layers`` run has the stimulus that each needs
-(layers disabled on every link, the register read back after writes, and
-writes while an event is open), so whether it catches them is not known.
+event copy (seed 10). In CI's default draw with the bench of release 1.3
+(commit 78ead07), the first of them was caught by ``layers``. The draws with
+seeds 2, 4, 7 and 10 were then run with the bench of release 1.3
+(``signoff run signoff/htf_sector_eco3.toml --only mutants --seed N``, on
+commit aa88a44), and ``layers`` caught each of the other four. Those runs
+passed the bars:
+
+====  =========  =========  ======================  ===========================
+Seed  All        Control    main bench alone (all,  new-logic mutant, caught by
+                            control)
+====  =========  =========  ======================  ===========================
+2     96.7%      95.0%      90.0%, 90.0%            link 2 layer compare,
+                                                    ``layers``
+4     90.0%      95.0%      86.7%, 90.0%            link 3 layer compare,
+                                                    ``layers``
+7     96.7%      90.0%      93.3%, 80.0%            write condition,
+                                                    ``layers``
+10    93.3%      95.0%      93.3%, 75.0%            accept of the event copy,
+                                                    ``layers``
+====  =========  =========  ======================  ===========================
+
+The twelve survivors of these draws lie in the logic of release 1.0 (the
+readout, the bank queues, a register file wrapper's read enable and one
+column's phi bound) and were not studied here.
 
 The two faults of release 1.1 that no port shows (a stub on a disabled link
 written to the stub store, and one counted into the stub index) are patches
