@@ -146,3 +146,11 @@ include eco/eco3_checks.mk
 layer-link-bench:
 	$(MAKE) -C $(LAYER_SRC) -f $(abspath tools/sim.mk) link-bench SIM_DIR=$(abspath $(LAYER_DIR))/sim \
 	  LINK_BENCH=$(abspath tests/htf_link_tb.sv)
+
+# the layout picture of release 1.3, with the spares that its change takes
+# apart from the free ones (runs/layout.png, generated)
+.PHONY: layer-picture
+
+layer-picture: $(LAYER_LAYOUT_DIR)/htf_sector.final.def
+	$(MAKE) -o $(LAYER_LAYOUT_DIR)/htf_sector.final.def LAYOUT_DIR=$(LAYER_LAYOUT_DIR) PICTURE_TAKEN="release 1.3" \
+	  runs-picture

@@ -23,6 +23,30 @@ set units {
   spare   7 #0000ff {^spare_g\d+_}                                   "spare cells (release 1.2)"
 }
 
+# With PICTURE_TAKEN set, a spare cell whose output drives a pin is drawn as taken
+# by a change, and the others as free spares.
+set show_taken [expr {[info exists ::env(PICTURE_TAKEN)] && $::env(PICTURE_TAKEN) ne ""}]
+if {$show_taken} {
+  set units [lreplace $units end-4 end spare 7 #0000ff {^spare_g\d+_} "free spare cells" \
+    taken 7 #ff8000 {^spare_g\d+_} "spare cells taken by the change of $::env(PICTURE_TAKEN) (+)"]
+}
+
+proc spare_is_taken {inst} {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Synthesis keeps the module path in register names only, so every other logic
 # cell takes the unit of the first register that it feeds.
 set queue {}
@@ -34,6 +58,9 @@ foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
   foreach {unit group color pattern title} $units {
     if {[regexp $pattern $name]} {
+      if {$show_taken && $unit eq "spare" && [spare_is_taken $inst]} {
+        set unit taken
+      }
       set unit_of($inst) $unit
       lappend queue $inst
       break
@@ -43,6 +70,10 @@ foreach inst [$block getInsts] {
 set named [llength $queue]
 for {set index 0} {$index < [llength $queue]} {incr index} {
   set inst [lindex $queue $index]
+  # a spare, taken or free, passes no colour to the cells that drive it
+  if {$unit_of($inst) in {spare taken}} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
       continue
@@ -64,6 +95,22 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
   }
 }
 puts "picture: [llength $queue] cells coloured, $named of them by name"
+if {$show_taken} {
+  set taken 0
+  foreach inst [array names unit_of] {
+    if {$unit_of($inst) eq "taken"} {
+      incr taken
+    }
+  }
+  puts "picture: $taken spare cells drawn as taken"
+  set kinds {}
+  foreach inst [array names unit_of] {
+    if {$unit_of($inst) eq "taken"} {
+      dict incr kinds [[$inst getMaster] getName]
+    }
+  }
+  puts "picture: taken by kind: $kinds"
+}
 
 foreach {unit group color pattern title} $units {
   set group_of($unit) $group
@@ -82,9 +129,17 @@ puts "picture: [expr {$logic_cells - [llength $queue]}] cells on clock, scan and
 # palette of the picture: black, white, two greys, and each unit's colour at three quarters and three eighths,
 # which is about how the highlight fill is drawn on black
 set palette {000000 ffffff 505052 8f8f93}
+# (a 16-colour picture: with taken spares shown, the two spare kinds get the first shade alone)
 foreach {unit group color pattern title} $units {
   scan [string range $color 1 end] %2x%2x%2x red green blue
-  foreach share {0.75 0.375} {
+  set shares {0.75 0.375}
+  if {$show_taken && $unit eq "spare"} {
+    set shares {0.75}
+  } elseif {$show_taken && $unit eq "taken"} {
+    # drawn as a mark in full colour, since no highlight group has it
+    set shares {1.0}
+  }
+  foreach share $shares {
     lappend palette [format %02x%02x%02x [expr {int($red * $share)}] [expr {int($green * $share)}] \
       [expr {int($blue * $share)}]]
   }
@@ -110,6 +165,18 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   gui::add_label [expr {([$box xMin] + [$box xMax]) / 2.0 / $units_per_micron}] \
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $units_per_micron}] $label center white 11
+}
+
+# a mark on each taken spare, over the blue of its group
+if {$show_taken} {
+  foreach inst [array names unit_of] {
+    if {$unit_of($inst) ne "taken"} {
+      continue
+    }
+    set box [$inst getBBox]
+    gui::add_label [expr {([$box xMin] + [$box xMax]) / 2.0 / $units_per_micron}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $units_per_micron}] "+" center #ff8000 10
+  }
 }
 
 # legend under the core, two entries a line
