@@ -535,18 +535,22 @@ releases from a clean clone and passed the whole sign-off of each with the
 release bars (``SIGNOFF PASS``) and the project's own checks: for release 1.2,
 worst setup slack +23.4 ps at SS, worst hold slack +2.9 ps at FF, static IR
 drop 1.68% on ``VDD`` and 1.90% on ``VSS``, and every placed cell within
-22.0 um of a complete spare group (record *Release 1.2*). The hand-off views
-are those of release 1.2. Its ports, pins and outline are those of release
-1.0, and its timing models were compared with flat timing of the routed block
-in the same run, every figure within 5 ps.
+22.0 um of a complete spare group (record *Release 1.2*). Its ports, pins and
+outline are those of release 1.0, and its timing models were compared with
+flat timing of the routed block in the same run, every figure within 5 ps.
 
-Release 1.3 (commit efe03dc) adds ``LAYER_ENABLE`` from the spare cells of
-release 1.2, with its ports, pins, outline, placement, base layers and power
-layers those of release 1.2. Its own checks and equivalence passed in the
-release run of commit efe03dc, and its recorded sign-off on the same layout
-passed every check but equiv, where sign-off leaves bits of bank 2's drop
-counter undecided (a fault of the tool, listed in ``signoff/pending``), and the
-bench checks, since mended. It has no release verdict yet (record
+Release 1.3 (commit aa88a44, tag v1.3) adds ``LAYER_ENABLE`` from the spare
+cells of release 1.2, with its ports, pins, outline, placement, base layers
+and power layers those of release 1.2. The release run of commit aa88a44
+rebuilt all four releases and signed off releases 1.0, 1.1 and 1.2
+(``SIGNOFF PASS``). Release 1.3's sign-off passed 30 checks and failed equiv,
+where sign-off leaves bits of bank 2's drop counter undecided (a fault of the
+tool, listed in ``signoff/pending``), so release 1.3 is not signed off; the
+equivalence checker and the project's open-tool pairing of the routed netlist
+stand in and passed in the same run, as did every own check (record
 *Release 1.3*). Worst setup slack +22.1 ps at SS and worst hold slack +2.9 ps
-at FF, static IR drop 1.68% on ``VDD`` and 1.90% on ``VSS``, 87.8 mW. Its
-hand-off views are built the same way in ``build/eco3/views``.
+at FF, static IR drop 1.68% on ``VDD`` and 1.90% on ``VSS``, 87.8 mW. The
+hand-off views are those of release 1.3, in ``build/eco3/views``, written by
+the same scripts, each corner in a session of its own, and its timing models
+were compared with flat timing of the routed block in the same run, every
+figure within 5 ps.
