@@ -155,12 +155,10 @@ layout of release 1.3 is the same (the same routed DEF).
 Not run
 -------
 
-* CI on the release commit was not rehearsed. A rehearsal on commit 9b07e2b
-  (the release commit with documents and the layout picture), started at
-  22:34 in a fresh clone, stopped within minutes when the machine's disk
-  filled with the build folders of earlier runs, and was not run again. The
-  function step's checks passed on the release commit in other runs: design,
-  bench and coverage in the release run, and mutants with the clock-gate
-  bench in the four draws of seeds 2, 4, 7 and 10.
+* CI on the release commit itself was not rehearsed. A rehearsal on commit
+  9b07e2b stopped when the machine's disk filled with the build folders of
+  earlier runs. CI then passed on commit 3996295 (the release commit with
+  documents, the layout picture and its target) in 4,250 s in a fresh clone
+  (``tools/README.rst``).
 * The clock-gate bench's later checks, written after commit efe03dc, are not
   in the release.
