@@ -148,7 +148,11 @@ period and has no synchronizer, so the chip must derive ``axi_clk`` from
 ``clk`` and keep their rising edges aligned at the block's clock pins. Both
 clocks carry 21 ps of setup and 10 ps of hold uncertainty, and the timing is
 derated by 5% early and late on cells and wires (10% on the register files,
-which have a typical view only).
+which have a typical view only). The timing therefore takes the register
+file's clock to ``rdata_out`` as 196 ps early and 240 ps late (218 ps in the
+view), and a setup and a hold of 50 ps on every input against its clock. A
+real macro must be checked against these figures, and the slack, IR-drop and
+power figures of this block that rest on them are estimates.
 
 Each clock has a separate tree inside the block. The insertion delay of every
 sink must lie between 250 and 380 ps at SS, and the skew of each clock must be
@@ -242,8 +246,8 @@ shift      free         1              both 10 ns, one source      scan ports 3 
 
 In func, ``scan_en`` and ``test_mode`` must be held at 0, and ``scan_out`` is
 undefined. In shift, ``test_mode`` opens every clock gate through its test
-enable and holds the synchronized resets inactive, and the register-file
-enables are held low. The shift budgets leave 30% of the shift period outside
+enable and holds the synchronized resets inactive, and ``scan_en`` high holds
+the register-file enables low. The shift budgets leave 30% of the shift period outside
 the block at the scan ports. The shift mode leaves ``scan_en`` free, so that
 it times the capture cycle of a test as well as the shift, both at 100 MHz.
 Capture at the functional period with ``test_mode`` high is not timed.

@@ -55,6 +55,7 @@ Port                   Dir    Width   Clock        Function
 ``stub0_valid`` to     in     1       ``clk``      stub word valid, one stub a cycle a link
 ``stub3_valid``
 ``stub_sync``          in     1       ``clk``      one-cycle pulse in the first cycle of an event
+                                                   (each cycle in which it is high is a sync)
 ``trk_data``           out    64      ``clk``      fitter link word
 ``trk_valid``          out    1       ``clk``      fitter link valid
 ``axi_clk``            in     1                    control clock, 1418 ps
@@ -84,7 +85,8 @@ Port                   Dir    Width   Clock        Function
 
 Every output is driven by a register, except ``s_axi_awready``, ``s_axi_wready``
 and ``s_axi_arready``, which are registers gated by the synchronized AXI
-reset so that they are low in reset and ready in the first cycle after it.
+reset so that they are low in reset, and ``s_axi_arready`` is high in the first
+cycle after it.
 ``trk_data`` is zero in every cycle in
 which ``trk_valid`` is low, ``s_axi_rdata`` and ``s_axi_rresp`` are zero while
 ``s_axi_rvalid`` is low, and ``s_axi_bresp`` is zero while ``s_axi_bvalid`` is
@@ -324,11 +326,12 @@ AXI4-Lite slave
 The slave is on ``axi_clk``. It handles one write and one read at a time, and
 a write and a read proceed independently of each other.
 
-* Write: ``s_axi_awready`` and ``s_axi_wready`` are high together, in a cycle
-  in which ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high and
-  ``s_axi_bvalid`` is low. The write takes effect at that edge (the write
-  handshake), and ``s_axi_bvalid`` is high from the next cycle until the
-  cycle in which ``s_axi_bready`` is high.
+* Write: ``s_axi_awready`` and ``s_axi_wready`` are high together for one
+  cycle, the cycle after one in which ``s_axi_awvalid`` and ``s_axi_wvalid``
+  are both high, ``s_axi_bvalid`` is low and the readies are low. The write
+  takes effect at the edge that ends it (the write handshake), and
+  ``s_axi_bvalid`` is high from the next cycle until the cycle in which
+  ``s_axi_bready`` is high.
 * Read: ``s_axi_arready`` is high in every cycle in which ``s_axi_rvalid`` is
   low. The register is read at the edge of the read handshake, and
   ``s_axi_rvalid`` is high from the next cycle until the cycle in which
@@ -386,7 +389,7 @@ Unused bits read as zero and are ignored on write.
   is cleared by any write to its address with a full strobe. The clear acts at
   the ``clk`` edge that follows the write handshake by one ``clk`` cycle: the
   counter then holds what is counted at that edge alone, and everything
-  counted at that edge or before is cleared. No count is lost to a clear
+  counted at the handshake edge or before is cleared. No count is lost to a clear
   except those counted at or before the handshake edge.
 * A read of a counter returns its value after the ``clk`` edge one ``clk``
   cycle before the read handshake.
@@ -427,14 +430,15 @@ Counting points
 Counts reach a counter at fixed edges after the cause. With a stub, sync or
 request caused by the stubs presented in cycle ``n``:
 
-=================  ============================================
+=================  =============================================================================
 Counter            Counted at ``clk`` edge
-=================  ============================================
+=================  =============================================================================
 ``STUB_OVERFLOW``  ``n + 1``
 ``SYNC_ERRORS``    ``n + 1``
 ``DROP_COUNT``     ``n + 4``
-``CAND_OVERFLOW``  during the readout, before the trailer is sent
-=================  ============================================
+``CAND_OVERFLOW``  at an edge after the event closes and before the edge that drives the trailer
+                   onto ``trk_data``
+=================  =============================================================================
 
 Resets
 ------

@@ -305,9 +305,11 @@ Each bank takes one write a cycle. A nominal event (64 stubs a link, spread
 over the event at one stub every eight cycles or more on each link, with
 random fields) brings each bank well under one request a cycle on average, and
 bursts of up to 16 requests a cycle when the four links hit one bank at once.
-A queue of 8 entries absorbs the bursts of the nominal workload with no drop
-(see the workload run in the verification plan), and drops are counted and
-flagged when a burst exceeds it.
+A burst beyond a queue's free entries is dropped, counted and flagged, as the
+interface's queue rule gives. The nominal workload can cause such drops when
+the links present stubs in the same cycles, since a burst of 16 requests into
+one bank cannot fit 8 entries. The workload run of the verification plan holds
+a stub back instead, and sees no drop with queues of 8 entries.
 
 The last request of an event enters its queue at edge ``s + 3``, where ``s``
 is the cycle of the closing sync (stub presented in cycle ``s - 1``). It leaves
