@@ -294,6 +294,47 @@ check-spares-bad: scripts/check_spares.py eco/spare_mix.txt tests/cases/spares_b
 	  && echo "check-spares-bad: refused as expected" \
 	  || { echo "check-spares-bad: the check did not refuse the bad case as expected"; exit 1; }
 
+# the output of every flop with a clear or preset in use may reach, through gates, only the D
+# of a flop of its own synchronizer; a load that exists only in test mode is marked so
+RESET_ENTRY_NETLIST ?= $(LAYOUT_DIR)/htf_sector.final.v
+RESET_ENTRY_ARGS = $(addprefix --lib ,$(SYNTH_LIBS)) --physical 'FILLER*' --physical 'TAPCELL*' \
+  --functional test_mode=0 --functional scan_en=0
+
+.PHONY: check-reset-entry check-reset-entry-bad
+
+check-reset-entry: $(RESET_ENTRY_NETLIST) scripts/check_reset_entry.py
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/reset_entry.txt
+	$(PYTHON) scripts/check_reset_entry.py $(RESET_ENTRY_ARGS) --netlist $(RESET_ENTRY_NETLIST) \
+	  --report $(CHECKS_DIR)/reset_entry.txt
+
+# the cleared second stage feeds a flop, a port and, in test mode only, a second flop;
+# with the three gates moved to the clocked third stage the case passes
+RESET_ENTRY_BAD := $(CHECKS_DIR)/reset_entry_bad
+
+check-reset-entry-bad: scripts/check_reset_entry.py tests/cases/reset_entry_bad.v
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(RESET_ENTRY_BAD).txt $(RESET_ENTRY_BAD)_mended.txt
+	@$(PYTHON) scripts/check_reset_entry.py $(RESET_ENTRY_ARGS) --netlist tests/cases/reset_entry_bad.v \
+	  --report $(RESET_ENTRY_BAD).txt > $(RESET_ENTRY_BAD).log 2>&1; status=$$?; cat $(RESET_ENTRY_BAD).log; \
+	  test $$status -eq 1 \
+	  && grep -q '^FAIL u_reset_sync.stage2_n reaches u_data.q/D (flop) through 2 cells$$' $(RESET_ENTRY_BAD).txt \
+	  && grep -q '^FAIL u_reset_sync.stage2_n reaches port ready through 2 cells$$' $(RESET_ENTRY_BAD).txt \
+	  && grep -q '^FAIL u_reset_sync.stage2_n reaches u_test.q/D (flop) through 2 cells, test mode only$$' \
+	    $(RESET_ENTRY_BAD).txt \
+	  && grep -q '^reset entry check failed: 3 failing loads of 5 reached from 2 cleared flops$$' $(RESET_ENTRY_BAD).txt \
+	  || { echo "check-reset-entry-bad: the check did not refuse the bad case as expected"; exit 1; }
+	@sed '/ data_gate \| ready_buf \| test_gate /s/rst_async_n/rst_clocked_n/' tests/cases/reset_entry_bad.v \
+	  > $(RESET_ENTRY_BAD)_mended.v
+	@$(PYTHON) scripts/check_reset_entry.py $(RESET_ENTRY_ARGS) --netlist $(RESET_ENTRY_BAD)_mended.v \
+	  --report $(RESET_ENTRY_BAD)_mended.txt > $(RESET_ENTRY_BAD)_mended.log 2>&1; status=$$?; \
+	  test $$status -eq 0 \
+	  && grep -q '^reset entry check passed: 0 failing loads of 2 reached from 2 cleared flops$$' \
+	    $(RESET_ENTRY_BAD)_mended.txt \
+	  || { cat $(RESET_ENTRY_BAD)_mended.log; \
+	  echo "check-reset-entry-bad: the mended case does not pass (exit $$status)"; exit 1; }
+	@echo "check-reset-entry-bad: refused as expected"
+
 picture: $(LAYOUT_DIR)/placed.png
 
 # the README's picture of the routed layout, with the units in colour and the macros named,
@@ -440,7 +481,7 @@ ci_step = start=$$(date +%s); $(2); status=$$?; \
 ci:
 	@mkdir -p build && rm -f $(CI_TIMES)
 	@$(call ci_step,all,$(MAKE) -j 8 --output-sync=target ci-function ci-early ci-layout ci-checks ci-equiv ci-eco ci-spare \
-	  ci-layer)
+	  ci-layer ci-reset)
 	@echo "ci: all steps passed"
 
 ci-built: $(MACRO_POWER_LIB)
@@ -448,7 +489,7 @@ ci-built: $(MACRO_POWER_LIB)
 
 # the testbench of the release in hand, which runs on its patched copy
 ci-function: $(MACRO_POWER_LIB)
-	@$(call ci_step,function,$(MAKE) layer-src && $(LAYER_SIGNOFF) --only $(CI_FUNCTION_CHECKS) -j 4 --out build/signoff_function)
+	@$(call ci_step,function,$(MAKE) reset-src && $(RESET_SIGNOFF) --only $(CI_FUNCTION_CHECKS) -j 4 --out build/signoff_function)
 
 ci-early: ci-built
 	@$(call ci_step,early sign-off,$(CI_SIGNOFF) --early $(LAYOUT_DIR)/htf_sector.placed.def --out build/signoff_early)
@@ -500,7 +541,7 @@ power-sources: $(LAYOUT_DIR)/htf_sector.final.def scripts/power_sources.tcl flow
 	  openroad -exit -no_init -no_splash scripts/power_sources.tcl > build/power_sources.log 2>&1 \
 	  || { tail -20 build/power_sources.log; exit 1; }
 
-# a clean rebuild of the four releases to GDS, then the whole sign-off and the
+# a clean rebuild of the five releases to GDS, then the whole sign-off and the
 # own checks of each, two side by side; outside CI. Three sign-offs at once ran
 # out of memory on a machine of 47 GB. With SIGNOFF_RELEASES="1.2 1.3" only
 # those two are signed off, and releases 1.0 and 1.1 are shown unchanged: their
@@ -509,16 +550,18 @@ power-sources: $(LAYOUT_DIR)/htf_sector.final.def scripts/power_sources.tcl flow
 # (SIGNOFF_ARGS=--record writes the runs into runs/signoff.csv)
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_RELEASES ?= 1.0 1.1 1.2 1.3
+SIGNOFF_RELEASES ?= 1.0 1.1 1.2 1.3 1.4
 SIGNOFF_UNCHANGED := $(filter-out $(SIGNOFF_RELEASES),1.0 1.1)
 SIGNOFF_JOB_COUNT := $(if $(SIGNOFF_UNCHANGED),3,2)
 
 signoff:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(CHECKS_DIR) $(ECO_DIR) $(SPARE_DIR) $(LAYER_DIR) $(SIGNOFF_LOGS)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(CHECKS_DIR) $(ECO_DIR) $(SPARE_DIR) $(LAYER_DIR) $(RESET_DIR) \
+	  $(SIGNOFF_LOGS)
 	$(MAKE) layout views
 	$(MAKE) eco eco-route-check
 	$(MAKE) spare spare-route-check
 	$(MAKE) layer layer-route-check
+	$(MAKE) reset reset-route-check
 	$(MAKE) power-sources $(MACRO_POWER_LIB)
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) -j $(SIGNOFF_JOB_COUNT) $(addprefix signoff-,$(SIGNOFF_RELEASES)) $(if $(SIGNOFF_UNCHANGED),unchanged-releases); \
@@ -570,3 +613,4 @@ check-unchanged-bad: $$(SPARE_LAYOUT_DIR)/htf_sector.final.gds scripts/layout_di
 include eco/eco.mk
 include eco/spare.mk
 include eco/eco3.mk
+include eco/eco4.mk

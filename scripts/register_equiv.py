@@ -446,6 +446,37 @@ def apply_register_map(pairs, reference, netlist):
     return mapped
 
 
+# a change of the rtl can make synthesis name the kind of a register (after
+# the $) differently, so a register without a partner of its full name is
+# paired by its base name where that base is unique on both sides
+def pair_by_base(reference, netlist, clone_suffix):
+    clone = re.compile("(.*)(" + clone_suffix + ")")
+
+    def bases(instances):
+        found = {}
+        for name, (cell, kind, pins) in instances.items():
+            if kind == "register" and "$" in name and not clone.fullmatch(name):
+                found.setdefault(name.split("$", 1)[0], []).append(name)
+        return found
+
+    reference_bases = bases(reference.instances)
+    renamed = {}
+    for base, names in bases(netlist.instances).items():
+        partners = reference_bases.get(base, [])
+        if len(names) != 1 or len(partners) != 1 or names[0] in reference.instances:
+            continue
+        if partners[0] in netlist.instances:
+            continue
+        renamed[names[0]] = partners[0]
+    for name in list(netlist.instances):
+        match = clone.fullmatch(name)
+        if match and match.group(1) in renamed:
+            netlist.instances[renamed[match.group(1)] + match.group(2)] = netlist.instances.pop(name)
+    for old, new in renamed.items():
+        netlist.instances[new] = netlist.instances.pop(old)
+    return renamed
+
+
 def net_key(net):
     return plain(net.strip())
 
@@ -693,6 +724,10 @@ def main():
         print(f"equivalence: FAIL, {len(misused)} registers with a tied clock drive logic")
         return 1
     mapped = apply_register_map(read_register_map(args.register_map), reference, netlist) if args.register_map else {}
+    renamed = pair_by_base(reference, netlist, args.clone_suffix)
+    if renamed:
+        print(f"equivalence: {len(renamed)} registers paired by their base name, the kind that synthesis "
+              f"names after the $ being another")
     clones = pair(reference, netlist, library, args.clone_suffix)
     inverted = mapped_polarity(reference, netlist, library, clones, mapped) if mapped else set()
     if mapped:

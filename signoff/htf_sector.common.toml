@@ -65,12 +65,6 @@ from = ["axi_rst_n"]
 to = ["u_axi_reset_sync.stage1_n", "u_axi_reset_sync.stage2_n"]
 reason = "the control reset is released through a two-flop synchronizer on axi_clk"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_status_sync.stage1_n", "u_core_status_sync.stage2_n"]
-reason = "a second synchronizer brings the core reset onto axi_clk, where it makes counter accesses fail while the core is in reset"
-
 [[allow]]
 what = "unread_input"
 names = ["stub*_data[51]", "stub*_data[52]", "stub*_data[53]", "stub*_data[54]", "stub*_data[55]",

@@ -41,3 +41,10 @@ max = 20
 [[goal]]
 figure = "nets_rerouted"
 max = 400
+
+# releases 1.0 to 1.3 only: a second synchronizer of rst_n on axi_clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_status_sync.stage1_n", "u_core_status_sync.stage2_n"]
+reason = "a second synchronizer brings the core reset onto axi_clk, where it makes counter accesses fail while the core is in reset"
