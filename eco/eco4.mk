@@ -149,6 +149,8 @@ $(RESET_LAYOUT_DIR)/paths_%.txt: $(RESET_LAYOUT_DIR)/14_reset_entry.odb eco/path
 reset-paths: $(RESET_LAYOUT_DIR)/paths_release_1_3.txt $(RESET_LAYOUT_DIR)/paths_reset_entry.txt
 	@cat $^
 
-# the layout picture of release 1.4 (runs/layout.png, generated)
+# the layout picture of release 1.4, with the spares that release 1.3 took
+# (runs/layout.png, generated)
 reset-picture: $(RESET_LAYOUT_DIR)/htf_sector.final.def
-	$(MAKE) -o $(RESET_LAYOUT_DIR)/htf_sector.final.def LAYOUT_DIR=$(RESET_LAYOUT_DIR) runs-picture
+	$(MAKE) -o $(RESET_LAYOUT_DIR)/htf_sector.final.def LAYOUT_DIR=$(RESET_LAYOUT_DIR) PICTURE_TAKEN="release 1.3" \
+	  runs-picture

@@ -68,7 +68,8 @@ reason = "the control reset is released through a two-flop synchronizer on axi_c
 [[allow]]
 what = "unread_input"
 names = ["stub*_data[51]", "stub*_data[52]", "stub*_data[53]", "stub*_data[54]", "stub*_data[55]",
-         "stub*_data[56]", "stub*_data[57]", "stub*_data[58]", "stub*_data[59]", "stub*_data[6*]"]
+         "stub*_data[56]", "stub*_data[57]", "stub*_data[58]", "stub*_data[59]", "stub*_data[60]",
+         "stub*_data[61]", "stub*_data[62]", "stub*_data[63]"]
 reason = "bits 63:51 of a stub word are reserved and ignored"
 
 [[allow]]
