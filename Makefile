@@ -378,7 +378,8 @@ EQUIV_ROUTED_WALL_S ?= 1200
 
 # both netlists in functional mode, without the scan outputs and the cells that have no pins
 EQUIV_ROUTED_ARGS = --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --tie scan_en=0 --tie test_mode=0 \
-  --drop-output scan_out --drop-cells 'FILLER*' --drop-cells 'TAPCELL*' --time-limit $(EQUIV_ROUTED_WALL_S)
+  --drop-output scan_out --drop-cells 'FILLER*' --drop-cells 'TAPCELL*' --time-limit $(EQUIV_ROUTED_WALL_S) \
+  $(if $(EQUIV_ROUTED_PARTITION),--partition)
 
 # $(1) reference, $(2) netlist, $(3) work folder; exit 0 for a proof, 1 for a difference and 2 for no answer
 routed_equiv = $(PYTHON) scripts/register_equiv.py --reference $(1) --netlist $(2) $(EQUIV_ROUTED_ARGS) \
@@ -428,6 +429,22 @@ equiv-routed-bad: scripts/register_equiv.py $(EQUIV_BAD_REFERENCE) $(EQUIV_BAD_N
 	    $(EQUIV_BAD_DIR)/case.log \
 	  || { echo "equiv-routed-bad: the check did not refuse the clone of the bad case"; exit 1; }
 	@echo "equiv-routed-bad: refused as expected"
+
+# the same case proved one part at a time, as release 1.4's check runs, must be
+# refused with exit 1 as well; that mode names no output
+EQUIV_PARTITION_BAD_DIR := $(EQUIV_ROUTED_DIR)/partition_bad
+
+.PHONY: equiv-routed-partition-bad
+
+equiv-routed-partition-bad: EQUIV_ROUTED_PARTITION = 1
+equiv-routed-partition-bad: scripts/register_equiv.py $(EQUIV_BAD_REFERENCE) $(EQUIV_BAD_NETLIST)
+	@rm -rf $(EQUIV_PARTITION_BAD_DIR)
+	@mkdir -p $(EQUIV_PARTITION_BAD_DIR)
+	@$(call routed_equiv,$(EQUIV_BAD_REFERENCE),$(EQUIV_BAD_NETLIST),$(EQUIV_PARTITION_BAD_DIR)/case); \
+	  test $$status -eq 1 && grep -q '^Networks are NOT EQUIVALENT' $(EQUIV_PARTITION_BAD_DIR)/case.log \
+	  && grep -q '^equivalence: FAIL, the netlists differ' $(EQUIV_PARTITION_BAD_DIR)/case.log \
+	  || { echo "equiv-routed-partition-bad: the check did not refuse the clone of the bad case"; exit 1; }
+	@echo "equiv-routed-partition-bad: refused as expected"
 
 # a spare register read by a gate and a design register with its clock tied high
 # must be refused with exit 1; with the clock mended and the gate taken off, both

@@ -110,12 +110,15 @@ reset-own-checks: reset-views
 
 # the rtl with its three patches against its synthesis with the equivalence
 # checker, and the changed routed netlist against that synthesis, with release
-# 1.3's spare flops paired to their registers
+# 1.3's spare flops paired to their registers. The synthesis builds the reset
+# of most registers as gates now that it comes from a flop, so the open tools
+# prove the outputs that the whole run leaves open one part at a time.
 reset-equiv: reset-synth $(RESET_LAYOUT_DIR)/htf_sector.final.v
 	$(MAKE) equiv SYNTH_DIR=$(RESET_SYNTH_DIR) RTL_FILES="$(RESET_RTL_FILES)"
 	$(MAKE) equiv-routed EQUIV_ROUTED_NETLIST=$(RESET_LAYOUT_DIR)/htf_sector.final.v \
 	  EQUIV_ROUTED_REFERENCE=$(RESET_SYNTH_DIR)/htf_sector.synth.v EQUIV_ROUTED_DIR=$(RESET_DIR)/equiv_routed \
-	  EQUIV_ROUTED_MAP=$(RESET_LAYOUT_DIR)/layer_enable_registers.txt
+	  EQUIV_ROUTED_MAP=$(RESET_LAYOUT_DIR)/layer_enable_registers.txt EQUIV_ROUTED_PARTITION=1
+	$(MAKE) equiv-routed-partition-bad EQUIV_ROUTED_DIR=$(RESET_DIR)/equiv_routed
 
 RESET_SIGNOFF := signoff run signoff/htf_sector_eco4.toml
 

@@ -697,6 +697,7 @@ def main():
     parser.add_argument("--drop-cells", action="append", default=[], help="pattern of cells without pins")
     parser.add_argument("--clone-suffix", default=r"_clone[0-9]+")
     parser.add_argument("--time-limit", type=int, default=1200)
+    parser.add_argument("--partition", action="store_true")
     parser.add_argument("--register-map", help="taken spare flops of the netlist and the register that each "
                                                "implements, one pair a line")
     args = parser.parse_args()
@@ -781,7 +782,9 @@ def main():
 
     remaining = max(60, args.time_limit - int(time.time() - start))
     log = os.path.join(args.work, "cec.log")
-    run(["yosys-abc", "-c", f"cec -T {remaining} {args.work}/reference.aig {args.work}/netlist.aig"],
+    # outputs that the whole run leaves open are proved one part at a time
+    partition = "-p " if args.partition else ""
+    run(["yosys-abc", "-c", f"cec {partition}-T {remaining} {args.work}/reference.aig {args.work}/netlist.aig"],
         log, remaining + 60)
     with open(log) as handle:
         result = handle.read()
