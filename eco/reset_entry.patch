@@ -10,6 +10,60 @@ index d2223e0..b6a9190 100644
      "rtl/htf_reset_sync.sv",
      "rtl/htf_rf128x64.sv",
      "rtl/htf_sat_counter.sv",
+diff --git a/model/htf_model_pkg.sv b/model/htf_model_pkg.sv
+index 31432fc..216c25e 100644
+--- a/model/htf_model_pkg.sv
++++ b/model/htf_model_pkg.sv
+@@ -200,6 +200,39 @@ package htf_model_pkg;
+     return word;
+   endfunction
+ 
++  // a reset input through the synchronizer of its own domain, sampled once a rising edge of that clock.
++  // the domain takes its reset values at every edge two to four edges after one that saw the input low,
++  // which is the third edge after a fall through the fourth after the rise.
++  class htf_reset_replica;
++    logic [7:0] low;
++
++    function new();
++      low = '0;
++    endfunction
++
++    function void sample(bit input_low);
++      low = {low[6:0], input_low};
++    endfunction
++
++    // in reset at the edge offset edges after the last sampled one, for offsets -3 to 2
++    function bit in_reset(int offset = 0);
++      for (int back = 2; back <= 4; back++) begin
++        if (low[back - offset]) return 1'b1;
++      end
++      return 1'b0;
++    endfunction
++
++    // the synchronized reset as it stands after the last sampled edge
++    function bit asserted();
++      return in_reset(1);
++    endfunction
++
++    // neither of the next two edges is in reset, whatever the input does now
++    function bit settled();
++      return low[3:0] == '0;
++    endfunction
++  endclass
++
+   class htf_event;
+     int number;
+     int threshold;
+@@ -561,7 +594,8 @@ package htf_model_pkg;
+       return RESP_SLVERR;
+     endfunction
+ 
+-    // one axi_clk edge; the caller checks the outputs against the state before this call
++    // one axi_clk edge; the caller checks the outputs against the state before this call.
++    // core_in_reset is the core's reset at the clk edge before, whose counts a counter access would read
+     function void axi_edge(longint cycle, bit in_reset, bit core_in_reset,
+                            bit write_handshake, int awaddr, logic [31:0] wdata, logic [3:0] wstrb, bit bready,
+                            bit read_handshake, int araddr, bit rready);
 diff --git a/rtl/htf_axi_slave.sv b/rtl/htf_axi_slave.sv
 index 44b9bfd..159de2c 100644
 --- a/rtl/htf_axi_slave.sv
@@ -141,3 +195,352 @@ index 0618458..ed442e0 100644
    );
  
    htf_event_ctl u_event_ctl (
+diff --git a/tb/htf_tb.sv b/tb/htf_tb.sv
+index 221bb80..7c97126 100644
+--- a/tb/htf_tb.sv
++++ b/tb/htf_tb.sv
+@@ -90,10 +90,9 @@ module htf_tb;
+   int errors;
+   bit finished;
+ 
+-  // reset synchronizer replicas, updated at every edge
+-  int core_sync_count;
+-  int axi_sync_count;
+-  int core_axi_sync_count;
++  // reset synchronizer replicas, updated at every edge of their clocks
++  htf_reset_replica core_sync;
++  htf_reset_replica axi_sync;
+   bit core_in_reset;
+   bit axi_in_reset;
+   bit core_in_reset_axi;
+@@ -107,8 +106,8 @@ module htf_tb;
+   int resets_in_response;
+   bit core_reset_seen;
+   bit axi_reset_seen;
+-  longint core_release_edge;
+-  longint axi_release_edge;
++  bit axi_reset_ahead;
++  bit axi_reset_entered;
+ 
+   // handshake records for the masters
+   int write_handshakes;
+@@ -116,6 +115,7 @@ module htf_tb;
+   int read_handshakes;
+   int data_handshakes;
+   longint last_write_edge;
++  longint last_read_edge;
+   int axi_epoch;
+   bit write_busy;
+   bit read_busy;
+@@ -184,15 +184,13 @@ module htf_tb;
+     axi_edge = (axi_clk === 1'b1);
+     cycle++;
+ 
+-    core_in_reset = !(rst_n === 1'b1 && core_sync_count >= 2);
+-    core_sync_count = (rst_n === 1'b1) ? ((core_sync_count < 2) ? core_sync_count + 1 : 2) : 0;
+-    if (core_in_reset && core_sync_count == 2) core_release_edge = cycle;
++    core_sync.sample(rst_n !== 1'b1);
++    core_in_reset = core_sync.in_reset();
+     if (axi_edge) begin
+-      axi_in_reset = !(axi_rst_n === 1'b1 && axi_sync_count >= 2);
+-      axi_sync_count = (axi_rst_n === 1'b1) ? ((axi_sync_count < 2) ? axi_sync_count + 1 : 2) : 0;
+-      if (axi_in_reset && axi_sync_count == 2) axi_release_edge = cycle;
+-      core_in_reset_axi = !(rst_n === 1'b1 && core_axi_sync_count >= 2);
+-      core_axi_sync_count = (rst_n === 1'b1) ? ((core_axi_sync_count < 2) ? core_axi_sync_count + 1 : 2) : 0;
++      axi_sync.sample(axi_rst_n !== 1'b1);
++      axi_in_reset = axi_sync.in_reset();
++      // a counter access reads the counts after the clk edge before its handshake
++      core_in_reset_axi = core_sync.in_reset(-1);
+     end
+ 
+     if (core_checked) check_fitter_link();
+@@ -219,6 +217,7 @@ module htf_tb;
+       end
+       if (read_handshake) begin
+         read_handshakes++;
++        last_read_edge = cycle;
+         if (write_handshake && s_axi_awaddr[11:2] == s_axi_araddr[11:2]) same_edge_accesses++;
+       end
+       model.axi_edge(cycle, axi_in_reset, core_in_reset_axi,
+@@ -251,6 +250,7 @@ module htf_tb;
+ 
+   function automatic void check_fitter_link();
+     htf_word item;
++    if (core_sync.in_reset(-1) && trk_valid !== 1'b0) fail($sformatf("trk_valid %b after a core reset edge", trk_valid));
+     if (trk_valid === 1'b1) begin
+       if (model.expected.size() == 0) begin
+         fail($sformatf("unexpected fitter word %h", trk_data));
+@@ -308,6 +308,9 @@ module htf_tb;
+     if (!axi_in_reset && s_axi_arready !== !model.rvalid) begin
+       fail($sformatf("arready %b with rvalid %b", s_axi_arready, model.rvalid));
+     end
++    if (axi_in_reset && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000) begin
++      fail($sformatf("awready %b wready %b arready %b in reset", s_axi_awready, s_axi_wready, s_axi_arready));
++    end
+   endfunction
+ 
+   // end of a run
+@@ -596,18 +599,42 @@ module htf_tb;
+ 
+   // resets, driven at falling clk edges
+ 
++  // the first axi_clk edge at or after the next clk edge
++  function automatic longint next_axi_edge();
++    return axi_edge_at(next_edge()) ? next_edge() : next_edge() + 1;
++  endfunction
++
++  task automatic until_edge(longint target);
++    while (next_edge() < target) tick();
++  endtask
++
++  // transfers go on until the slave's readies fall at the second edge after the fall
+   task automatic assert_axi_reset();
+-    axi_epoch++;
+     axi_rst_n <= 1'b0;
+-    s_axi_awvalid <= 1'b0;
+-    s_axi_wvalid <= 1'b0;
+-    s_axi_arvalid <= 1'b0;
+-    s_axi_bready <= 1'b1;
+-    s_axi_rready <= 1'b1;
+-    bready_hold = 0;
+-    rready_hold = 0;
+   endtask
+ 
++  // a transfer with no handshake by the second axi_clk edge after the fall is abandoned, and the
++  // master then drives no valid. the readies of the master return once the slave is in reset, so
++  // that a response held back at the third edge is seen to be dropped.
++  always @(negedge clk) begin
++    if (!finished && axi_sync != null) begin
++      if (axi_sync.asserted() && !axi_reset_ahead) begin
++        axi_epoch++;
++        s_axi_awvalid <= 1'b0;
++        s_axi_wvalid <= 1'b0;
++        s_axi_arvalid <= 1'b0;
++      end
++      if (axi_in_reset && !axi_reset_entered) begin
++        s_axi_bready <= 1'b1;
++        s_axi_rready <= 1'b1;
++        bready_hold = 0;
++        rready_hold = 0;
++      end
++      axi_reset_ahead = axi_sync.asserted();
++      axi_reset_entered = axi_in_reset;
++    end
++  end
++
+   task automatic core_reset_pulse(int cycles);
+     rst_n <= 1'b0;
+     repeat (cycles) tick();
+@@ -622,17 +649,16 @@ module htf_tb;
+ 
+   // until the next edge is the first one after the core reset ends
+   task automatic wait_core_release();
+-    while (!(rst_n === 1'b1 && core_sync_count >= 2 && core_release_edge == cycle)) tick();
++    while (!(rst_n === 1'b1 && core_sync.settled())) tick();
+   endtask
+ 
++  // until the next axi_clk edge is the first one after the AXI reset ends
+   task automatic wait_axi_release();
+-    while (!(axi_rst_n === 1'b1 && axi_sync_count >= 2 && axi_release_edge >= cycle - 1)) begin
+-      @(negedge clk);
+-    end
++    while (!(axi_rst_n === 1'b1 && axi_sync.settled())) @(negedge clk);
+   endtask
+ 
+   task automatic wait_both_out_of_reset();
+-    while (!(rst_n === 1'b1 && core_sync_count >= 2 && axi_rst_n === 1'b1 && axi_sync_count >= 2)) tick();
++    while (!(rst_n === 1'b1 && core_sync.settled() && axi_rst_n === 1'b1 && axi_sync.settled())) tick();
+   endtask
+ 
+   task automatic start_run();
+@@ -1621,7 +1647,9 @@ module htf_tb;
+ 
+   task automatic test_axi_reset();
+     int hold;
++    longint first_cycle;
+     start_run();
++    measure_write_latency();
+     for (int round = 0; round < 10; round++) begin
+       random_traffic(random_range(100, 600));
+       settle_axi();
+@@ -1638,16 +1666,23 @@ module htf_tb;
+       end
+       axi_rst_n <= 1'b1;
+       wait_axi_release();
++
+       // the first cycle after the reset ends
+-      if (round % 2 == 0) axi_read(ADDR_THRESHOLD);
+-      else axi_write(ADDR_THRESHOLD, 6);
++      first_cycle = next_axi_edge();
++      if (round % 2 == 0) begin
++        axi_read(ADDR_THRESHOLD);
++        if (last_read_edge != first_cycle) fail($sformatf("read in the first cycle after the reset at %0d, planned %0d", last_read_edge, first_cycle));
++      end else begin
++        axi_write(ADDR_THRESHOLD, 6);
++        if (last_write_edge != first_cycle + write_latency - 1) fail($sformatf("write presented in the first cycle after the reset at %0d", last_write_edge));
++      end
+     end
+ 
+     // valids presented while the AXI side is in reset must not be taken
+     settle_axi();
+     axi_write(ADDR_THRESHOLD, 5);
+     assert_axi_reset();
+-    tick();
++    while (!axi_in_reset) tick();
+     s_axi_awaddr <= 12'(ADDR_THRESHOLD);
+     s_axi_wdata <= 32'd6;
+     s_axi_wstrb <= 4'b1111;
+@@ -1676,25 +1711,6 @@ module htf_tb;
+       axi_read(ADDR_THRESHOLD);
+     end
+ 
+-    // an event accepted during the reset takes the reset values
+-    settle_axi();
+-    axi_write(ADDR_THRESHOLD, 6);
+-    configure_layers(0, 5, 512, 0);
+-    wait_sync_window();
+-    idle(2);
+-    while (axi_clk !== 1'b0) tick();
+-    assert_axi_reset();
+-    tick();
+-    tick();
+-    next_sync = 1'b1;
+-    tick();
+-    tick();
+-    axi_rst_n <= 1'b1;
+-    for (int layer = 0; layer < 4; layer++) put_stub(layer, track_stub(layer, 14, 9, scale_reset(layer)));
+-    tick();
+-    wait_axi_release();
+-    idle(40);
+-
+     // an AXI reset after an odd number of clears keeps the count
+     for (int clears = 1; clears <= 3; clears += 2) begin
+       sync_event();
+@@ -2147,18 +2163,16 @@ module htf_tb;
+     sync_event();
+     link_traffic(3, 1, 14);
+ 
+-    // an event accepted during an AXI reset takes every link
++    // an event whose sync is sampled at the third axi_clk edge after the fall takes every link
+     axi_write(ADDR_LINK_ENABLE, 0);
+     wait_sync_window();
+     idle(2);
+     while (axi_clk !== 1'b0) tick();
+     assert_axi_reset();
+-    tick();
+-    tick();
++    until_edge(next_axi_edge() + 4);
+     next_sync = 1'b1;
+     put_four_link_cell(20, 11);
+     tick();
+-    tick();
+     axi_rst_n <= 1'b1;
+     four_link_cell(21, 12);
+     wait_axi_release();
+@@ -2612,18 +2626,16 @@ module htf_tb;
+     sync_event();
+     layer_traffic(0, 2, 12);
+ 
+-    // an event accepted during an AXI reset takes every layer
++    // an event whose sync is sampled at the third axi_clk edge after the fall takes every layer
+     axi_write(ADDR_LAYER_ENABLE, 0);
+     wait_sync_window();
+     idle(2);
+     while (axi_clk !== 1'b0) tick();
+     assert_axi_reset();
+-    tick();
+-    tick();
++    until_edge(next_axi_edge() + 4);
+     next_sync = 1'b1;
+     for (int layer = 0; layer < NUM_LINKS; layer++) put_stub(layer, track_stub(layer, 14, 9, scale_reset(layer)));
+     tick();
+-    tick();
+     axi_rst_n <= 1'b1;
+     for (int layer = 0; layer < NUM_LINKS; layer++) put_stub(layer, track_stub(layer + 2, 20, 11, scale_reset(layer + 2)));
+     tick();
+@@ -2831,12 +2843,11 @@ module htf_tb;
+     errors = 0;
+     finished = 1'b0;
+     cycle = 0;
+-    core_sync_count = 0;
+-    axi_sync_count = 0;
+-    core_axi_sync_count = 0;
+-    core_in_reset = 1'b1;
+-    axi_in_reset = 1'b1;
+-    core_in_reset_axi = 1'b1;
++    core_sync = new();
++    axi_sync = new();
++    core_in_reset = 1'b0;
++    axi_in_reset = 1'b0;
++    core_in_reset_axi = 1'b0;
+     core_checked = 1'b0;
+     axi_checked = 1'b0;
+     core_reset_edges = 0;
+@@ -2847,13 +2858,14 @@ module htf_tb;
+     resets_in_response = 0;
+     core_reset_seen = 1'b1;
+     axi_reset_seen = 1'b1;
+-    core_release_edge = -1;
+-    axi_release_edge = -1;
++    axi_reset_ahead = 1'b0;
++    axi_reset_entered = 1'b0;
+     write_handshakes = 0;
+     response_handshakes = 0;
+     read_handshakes = 0;
+     data_handshakes = 0;
+     last_write_edge = -1;
++    last_read_edge = -1;
+     axi_epoch = 0;
+     write_busy = 1'b0;
+     read_busy = 1'b0;
+diff --git a/tb/htf_xprop_tb.sv b/tb/htf_xprop_tb.sv
+index bc1ad1e..793ac96 100644
+--- a/tb/htf_xprop_tb.sv
++++ b/tb/htf_xprop_tb.sv
+@@ -174,13 +174,16 @@ module htf_xprop_tb;
+     s_axi_arvalid = 1'b0;
+     s_axi_rready = 1'b1;
+ 
+-    // the outputs are judged from the third edge in reset on
+-    repeat (3) @(negedge clk);
+-    judge = 1'b1;
++    // both resets fall before edge 1, so the core takes its reset values at edge 3 and the AXI side at
++    // edge 5, the third of axi_clk. the outputs are judged from then on.
+     repeat (5) @(negedge clk);
++    judge = 1'b1;
++    repeat (3) @(negedge clk);
+     rst_n = 1'b1;
+     axi_rst_n = 1'b1;
+-    repeat (4) @(negedge clk);
++
++    // the first cycle after the AXI reset ends at edge 17, the fifth of axi_clk after the rise
++    repeat (8) @(negedge clk);
+ 
+     axi_read(12'h000);
+     axi_read(12'h190);
+diff --git a/tests/htf_clock_gate_tb.sv b/tests/htf_clock_gate_tb.sv
+index b6f08cb..ee1d059 100644
+--- a/tests/htf_clock_gate_tb.sv
++++ b/tests/htf_clock_gate_tb.sv
+@@ -625,14 +625,17 @@ module htf_clock_gate_tb;
+     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+     void'($urandom(seed));
+ 
++    // rst_n is low from the start, so the core is in reset from edge 3 to the fourth edge after the rise
+     @(negedge clk);
+     find_probes();
+-    idle(2);
+-    if (errors == 0) reset_clocks(4);
+-    else idle(4);
++    idle(1);
++    if (errors == 0) reset_clocks(5);
++    else idle(5);
+     rst_n <= 1'b1;
+     axi_rst_n <= 1'b1;
+-    idle(8);
++    if (errors == 0) reset_clocks(4);
++    else idle(4);
++    idle(4);
+     if (errors == 0) begin
+       arm();
+       next_sync = 1'b1;
