@@ -435,3 +435,80 @@ rows M1 to M5.
      - The six copies join six different ``clk`` chains, each the shortest
        when it is stitched, so the chains stay within one flop.
      - The change's chain record and ``check-scan`` on release 1.3.
+
+Release 1.4
+-----------
+
+Release 1.4 moves the entry into reset onto a clock edge, as a change on the
+routed database of release 1.3. Its plan was worked through case by case
+against the fault, Interface, Resets, and the layout of release 1.3 before the
+change's stage ran, which gave rows E1 to E4. Row E5 came from the first run
+of the stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - ``axi_rst_n`` falls tens of ps before an ``axi_clk`` edge while a
+       sync is sampled at the ``clk`` edge before it. The cleared stage of
+       the synchronizer drives every configuration register's D pin through
+       its own wire, so at that edge some bits take their reset values and
+       others keep the old ones, and the event keeps that mix to its
+       trailer. A counter read at the edge after ``rst_n`` falls can
+       likewise answer OKAY with part of the count cleared.
+     - high
+     - Two clocked stages follow the two cleared ones in each
+       synchronizer, and only the last drives the domain's registers and
+       the readies, so every register of a domain enters reset at one edge.
+     - ``check-reset-entry`` on the routed netlist (3,548 loads of the
+       cleared stages on release 1.3, none on release 1.4) and its bad
+       case ``check-reset-entry-bad``.
+   * - E2
+     - With one clocked stage, the flop that samples the falling cleared
+       stage can be metastable and still be resolving when the reset tree
+       reaches thousands of D pins within the same cycle.
+     - medium
+     - Two clocked stages, so the stage that drives the tree has a full
+       cycle to resolve, as in the release path. The domain enters reset
+       at the third edge after the fall.
+     - Sign-off's crossings check on release 1.4 and the testbench's
+       boundary cases of Interface, Resets. No test shows metastability.
+   * - E3
+     - The readies masked by the cleared stage, as the fault's report
+       suggests, fall before the edge, so the master sees no handshake,
+       while the slave's clocked logic, which cannot see the fall before
+       that edge, takes the write. A register then changes with no
+       accepted transfer.
+     - medium
+     - The readies are masked by the last clocked stage, the same signal
+       that resets the slave, so the port and the slave agree on every
+       handshake. A transfer at the first or second edge after the fall is
+       carried out.
+     - The testbench's AXI reset cases with handshakes at the first and
+       second edges after ``axi_rst_n`` falls.
+   * - E4
+     - A separate synchronizer of ``rst_n`` on ``axi_clk``, or the core
+       status taken from the core's last stage, can let a counter read at an
+       ``axi_clk`` edge after the counters were reset answer OKAY with zero.
+     - medium
+     - The status register on ``axi_clk`` samples the core synchronizer's
+       first clocked stage, so counter accesses answer SLVERR from before
+       the counters take their reset values, at either phase of the
+       reset against ``axi_clk``.
+     - The testbench's counter accesses around the SLVERR window, at both
+       phases of ``rst_n`` against ``axi_clk``.
+   * - E5
+     - The stitch puts the core synchronizer's last stage ahead of a flop on
+       a later leaf of ``clk``, and that scan link had 1.1 ps of hold slack
+       at FF in the flow's timing.
+     - low
+     - A hold buffer on each scan link out of a new register, by the flop
+       that it feeds: 4.8 ps at FF, the figure of release 1.3.
+     - The change's timing report and sign-off's slack check on release
+       1.4.

@@ -9,12 +9,13 @@ slave holds the configuration and the overflow counters. This document gives
 everything that can be seen at the ports and registers. Timing inside the block
 is in the specification.
 
-The document describes release 1.3. Release 1.1 added the ``LINK_ENABLE``
+The document describes release 1.4. Release 1.1 added the ``LINK_ENABLE``
 register, with which the control system can have the block ignore a link whose
-stubs are not to be trusted. Release 1.2 changed no function. Release 1.3 adds
+stubs are not to be trusted. Release 1.2 changed no function. Release 1.3 added
 the ``LAYER_ENABLE`` register, with which the control system keeps the stubs of
 a failed or noisy detector layer from voting, while tracks are still found on
-the other layers. Everything else is as in release 1.0. With ``LINK_ENABLE``
+the other layers. Release 1.4 changes when a reset takes effect (see Resets).
+Everything else is as in release 1.0. With ``LINK_ENABLE``
 at its reset value the block behaves as release 1.0 does, and with
 ``LAYER_ENABLE`` at its reset value as release 1.1 and 1.2 do. In release 1.0
 the address of ``LINK_ENABLE``, and before release 1.3 the address of
@@ -393,8 +394,8 @@ Unused bits read as zero and are ignored on write.
   except those counted at or before the handshake edge.
 * A read of a counter returns its value after the ``clk`` edge one ``clk``
   cycle before the read handshake.
-* While the core is in reset (see Resets), a read or write of a counter
-  answers SLVERR, and the write changes nothing. The configuration registers
+* Around a reset of the core, in the window that Resets gives, a read or
+  write of a counter answers SLVERR, and the write changes nothing. The configuration registers
   stay accessible.
 * Any other address answers SLVERR, for reads and writes.
 
@@ -445,31 +446,40 @@ Resets
 
 ``rst_n`` resets the core (everything on ``clk``) and ``axi_rst_n`` resets
 the AXI slave and the configuration registers. Both are asynchronous and
-active low. Each is taken through a two-flop synchronizer on its own clock, so
-a domain enters reset as soon as its reset input falls and leaves it at the
-second rising edge of its clock after the input rises. The first cycle after
-a reset ends is the one that ends at the third rising edge after the input
-rises. Each reset input must be held low for at least 2 cycles of its own
-clock, 1418 ps for ``rst_n`` and 2836 ps for ``axi_rst_n``.
+active low. Each is taken through a synchronizer on its own clock, which every
+register of the domain reads, so all of them enter and leave reset at the same
+edge. The synchronized reset is asserted from the second rising edge of the
+clock after the input falls, so the registers take their reset values at the
+third, and it is released at the fourth rising edge after the input rises. The
+first cycle after a reset ends is the one that ends at the fifth rising edge
+after the input rises. Each reset input must be held low for at least 2
+cycles of its own clock, 1418 ps for ``rst_n`` and 2836 ps for ``axi_rst_n``.
+In releases 1.0 to 1.3 a domain entered reset as soon as its input fell, and
+left it at the second rising edge after the input rose.
 
-While the core is in reset, stubs and syncs are ignored and not counted, and
-``trk_valid`` is low from the first ``clk`` edge after ``rst_n`` falls. A
-reset of the core alone discards the open event, every stub and write in
-flight and any readout in progress. It clears the counters and the
-accumulated cells, and the event number starts again from 0 at the next
-accepted sync. The configuration registers and the AXI slave are not
-affected, except that counter accesses answer SLVERR until the third rising
-``axi_clk`` edge after ``rst_n`` rises.
+A reset of the core takes effect at the third rising ``clk`` edge after
+``rst_n`` falls. It discards the open event, every stub and write in flight
+and any readout in progress, clears the counters and the accumulated cells,
+and the event number starts again from 0 at the next accepted sync. Stubs and
+syncs sampled before that edge are taken as usual and discarded with it. While
+the core is in reset, stubs and syncs are ignored and not counted, and
+``trk_valid`` is low. The configuration registers and the AXI slave are not
+affected, except that a counter access answers SLVERR when the ``axi_clk``
+edge before its handshake lies from the second rising ``clk`` edge after
+``rst_n`` falls to the third rising ``clk`` edge after ``rst_n`` rises, both
+included. An access before that answers with the counts from before the
+reset.
 
-A reset of the AXI side alone abandons the transfer in progress without a
-response, returns ``THRESHOLD``, ``BEND_SCALE``, ``BEND_TOL``,
-``LINK_ENABLE`` and ``LAYER_ENABLE`` to their reset values, and leaves the core running. An event accepted while the AXI
-side is in reset takes the reset values. The counters are not affected, and
-no counter is cleared by an AXI reset. Because the AXI side resets
-synchronously, ``s_axi_bvalid`` and ``s_axi_rvalid`` fall, and the
-configuration registers take their reset values, at the first ``axi_clk``
-edge after ``axi_rst_n`` falls. An event accepted before that edge keeps the
-old values.
+A reset of the AXI side alone returns ``THRESHOLD``, ``BEND_SCALE``,
+``BEND_TOL``, ``LINK_ENABLE`` and ``LAYER_ENABLE`` to their reset values at
+the third rising ``axi_clk`` edge after ``axi_rst_n`` falls, and leaves the
+core running. An event whose sync is sampled at or after that edge takes the
+reset values, and an event whose sync is sampled before it keeps the values
+written before it. The readies are low from the second rising ``axi_clk``
+edge after ``axi_rst_n`` falls. A transfer whose handshake is at the first or
+second edge is carried out, and ``s_axi_bvalid`` and ``s_axi_rvalid`` fall at
+the third edge, so a response that has not been taken by then is abandoned.
+The counters are not affected, and no counter is cleared by an AXI reset.
 
 Both resets together return the whole block to its state after power-up and
 reset. There is no order between them.
