@@ -291,7 +291,8 @@ behind ``htf_reset_sync``. All other registers reset synchronously. Valid
 bits, counters, state machines, touched bits and configuration registers are
 reset, and datapath registers are not. A third synchronizer brings ``rst_n``
 onto ``axi_clk``, so that ``htf_csr`` knows when counter accesses must answer
-SLVERR. In test mode the synchronizer outputs are forced inactive.
+SLVERR. In test mode the synchronizer outputs are forced inactive. Release
+1.4 takes the resets from clocked stages instead (see Release 1.4).
 
 Clock gates are instantiated through ``htf_clock_gate`` on the transform
 pipelines, the column units, the bank queues and the readout, which are idle
@@ -771,3 +772,36 @@ event copies join six different ``clk`` chains, each the shortest when it is
 stitched, so the ``clk`` chains stay within one flop of each other, and the six
 register flops join the ``axi_clk`` chain. The change's record, the spares it
 took and its sign-off are in the run records.
+
+Release 1.4
+-----------
+
+Release 1.4 changes when a reset takes effect and nothing else. The output of
+a flop with an asynchronous clear falls at any time in the cycle, so in
+releases 1.0 to 1.3 a register that the other clock domain reads, or a
+multi-bit register, could take a mix of old and reset bits at the edge that
+the fall ran into. ``htf_reset_sync`` now has two clocked stages
+(``stage3_n`` and ``stage4_n``) after its two cleared ones, and only
+``stage4_n`` (OR ``test_mode``) drives the domain's synchronously reset
+registers and the masks of the AXI readies, so every register of a domain
+enters reset at one edge of its own clock. The third synchronizer is replaced
+by ``htf_reset_status``, one register on ``axi_clk`` that samples the core
+synchronizer's ``stage3_n`` (``rst_sampled_n``). It falls at an ``axi_clk``
+edge no later than the ``clk`` edge at which the counters take their reset
+values, so no counter access is answered OKAY with counts already cleared.
+The timing at the ports is given in Interface, Resets.
+
+=====================  =====================================================
+Part                   Change on the routed database of release 1.3
+=====================  =====================================================
+clocked stages         two scan flops on each synchronizer's leaf, with an
+                       inverter before each, since the flops have only an
+                       inverted output; every load of ``stage2_n`` moves to
+                       ``stage4_n``
+core status            one scan flop on the ``axi_clk`` leaf, reading the
+                       core's ``stage3_n``; the former synchronizer, its
+                       inverter and tie, and the two buffers of its branch of
+                       ``rst_n`` are removed
+scan                   the five flops join a chain of their clock, and each
+                       new scan link has a hold buffer by the flop that it feeds
+=====================  =====================================================
