@@ -391,6 +391,62 @@ failed with no mutant on (``no probe in link 0``, CI on commit efe03dc). It
 runs as an own check (``make layer-link-bench``) and as the command by which
 sign-off's faults check plants both faults.
 
+Release 1.4
+-----------
+
+Release 1.4 changes only when a reset takes effect (Interface, Resets). The
+model holds each reset input in a replica of its synchronizer, sampled at
+every rising edge of the domain's clock: the domain takes its reset values at
+every edge two to four edges after one that saw the input low, which is the
+third edge after the fall through the fourth after the rise. The bench judges
+every output, handshake, configuration copy and counter access by these
+replicas, and a counter access reads the core's replica at the ``clk`` edge
+before its handshake, which gives the SLVERR window of the interface. The
+four-state test and the clock-gate bench count their edges from the same
+rules. The patch of release 1.4 (``eco/reset_entry.patch``) changes the
+bench, the model, the four-state test and the clock-gate bench, and adds
+directed cases at each boundary that the interface states to the reset runs:
+
+==============  ==========================================================
+Run             Directed cases of release 1.4
+==============  ==========================================================
+``core_reset``  counter reads and clears whose ``axi_clk`` edge before the
+                handshake lies just before, at the start of, at the end of
+                and just after the SLVERR window, with ``rst_n`` falling
+                before an ``axi_clk`` edge and before an edge between two,
+                held for 2 and 3 cycles; syncs and stubs at the first and
+                second ``clk`` edge after the fall, which are taken and
+                then leave no count, no candidate and event numbers from 0
+``axi_reset``   for both phases of the fall, a write and a read at the
+                first and second ``axi_clk`` edge with their responses
+                held to the third; syncs at the ``clk`` edge before the
+                third edge, at the second and at the third, after all five
+                configuration registers were written, whose events find
+                1, 2 or 6 candidates by the values that they took; a write
+                first presented at the second edge, which is not taken;
+                a read in the first cycle after the reset
+``reset_both``  both resets at the shortest length, together and 2 cycles
+                apart, with a sync or stubs and a counter read in the
+                first cycle after each ends
+==============  ==========================================================
+
+The readies must be low in every cycle of an AXI reset, and ``trk_valid``
+low after a core reset edge. On the RTL of release 1.3 every run of the
+bench fails, at start-up because ``s_axi_arready`` is high at the third and
+fourth ``axi_clk`` edges after the rise, and the three reset runs also at
+their directed cases (116, 382 and 170 errors), as does the clock-gate bench.
+The four-state test passes there, since it looks only for unknown values.
+
+The reset entry check (``make check-reset-entry``) holds the netlist to the
+structure that the timing rests on: the output of a flop whose clear or
+preset is in use may reach, through gates, only the D pin of the next flop of
+its own synchronizer. It fails on the routed netlists of releases 1.0 and 1.3
+(3,534 and 3,548 loads) and passes on release 1.4's synthesis and routed
+netlist, and its bad case (``check-reset-entry-bad``) must fail with three
+named loads and pass once mended. A simulation without delays cannot show a
+reset that reaches registers within a cycle, so that hazard itself is left
+to this check and is not simulated.
+
 Unit tests
 ----------
 
@@ -407,7 +463,8 @@ is the unit-level test of finding R9.
 The x-propagation test (``htf_xprop_tb``) runs in the four-state simulator with
 the register files uninitialized. It holds both resets for 8 cycles, then runs
 AXI reads and writes, one event with a six-layer cell and a closing sync, and
-checks at every falling edge of ``clk`` from the third edge in reset on that
+checks at every falling edge of ``clk`` from the fifth edge in reset on (the
+third edge of ``axi_clk``, at which the AXI side takes its reset values) that
 no control output is unknown, nor ``trk_data``, ``s_axi_rdata`` or
 ``s_axi_bresp`` while its valid is high. With ``+skip_reset`` it must fail.
 This covers the four-state part of finding R7.
@@ -422,8 +479,10 @@ stores seen at each register file. It fails when a transform's gated clock
 rises with no valid stub sampled on its link in the three edges before, or
 when a queue entry's gated clock rises while the entry is occupied. It also
 fails when an entry is never occupied, when a transform is never seen idle and
-running, or when a probe is missing. It checks only that the gates stop, not
-that they open, and it takes about 0.01 s a seed. It catches two mutants that
+running, or when a probe is missing, and it checks that the transform,
+column and queue gates pass every edge of the core's reset, from the third
+edge after the fall to the fourth after the rise. It takes about 0.01 s a
+seed. It catches two mutants that
 hold a clock gate open (a transform's pipeline enable and a queue entry's
 enable), which change no output of the block.
 
@@ -454,24 +513,17 @@ The testbench settles these points as follows until the interface states them.
 
 * A write request for a row outside 0 to 31 is not made, so it takes no queue
   entry and is never counted as a drop.
-* ``arready`` is not checked while the AXI side is in reset. From the first
-  cycle after the reset ends it must equal not ``rvalid``.
 * Outside one directed case, the master drives no valid while the AXI side is
   in reset. In that case the valids are dropped before the reset ends, and the
   testbench checks that no response follows and no register changes.
 * ``CAND_OVERFLOW`` may change at any edge from ``DRAIN_CYCLES`` after the close
   to the edge of the trailer.
-* No sync is presented at a ``clk`` edge that falls between a fall of
-  ``axi_rst_n`` and the next ``axi_clk`` edge. There the interface gives the
-  event the reset values, while configuration registers with a synchronous
-  reset would still hold the written ones.
 
 Not yet checked
 ---------------
 
 * The event number is not taken past 65535, so its wrap is not seen.
 * Test mode, scan shift and ``scan_out`` are outside the testbench.
-* The sync in the phase of an AXI reset named above is not tested.
 * The testbench runs on the synthesized and the routed netlist only in
   sign-off's gate simulation, without cell delays. No run with back-annotated
   delays was made.

@@ -196,7 +196,7 @@ index 0618458..ed442e0 100644
  
    htf_event_ctl u_event_ctl (
 diff --git a/tb/htf_tb.sv b/tb/htf_tb.sv
-index 221bb80..7c97126 100644
+index 221bb80..eb35bbd 100644
 --- a/tb/htf_tb.sv
 +++ b/tb/htf_tb.sv
 @@ -90,10 +90,9 @@ module htf_tb;
@@ -213,7 +213,7 @@ index 221bb80..7c97126 100644
    bit core_in_reset;
    bit axi_in_reset;
    bit core_in_reset_axi;
-@@ -107,8 +106,8 @@ module htf_tb;
+@@ -107,8 +106,10 @@ module htf_tb;
    int resets_in_response;
    bit core_reset_seen;
    bit axi_reset_seen;
@@ -221,18 +221,22 @@ index 221bb80..7c97126 100644
 -  longint axi_release_edge;
 +  bit axi_reset_ahead;
 +  bit axi_reset_entered;
++  int abandoned_writes;
++  int abandoned_reads;
  
    // handshake records for the masters
    int write_handshakes;
-@@ -116,6 +115,7 @@ module htf_tb;
+@@ -116,6 +117,9 @@ module htf_tb;
    int read_handshakes;
    int data_handshakes;
    longint last_write_edge;
 +  longint last_read_edge;
++  logic [1:0] last_write_resp;
++  logic [1:0] last_read_resp;
    int axi_epoch;
    bit write_busy;
    bit read_busy;
-@@ -184,15 +184,13 @@ module htf_tb;
+@@ -184,15 +188,13 @@ module htf_tb;
      axi_edge = (axi_clk === 1'b1);
      cycle++;
  
@@ -254,7 +258,16 @@ index 221bb80..7c97126 100644
      end
  
      if (core_checked) check_fitter_link();
-@@ -219,6 +217,7 @@ module htf_tb;
+@@ -201,6 +203,8 @@ module htf_tb;
+     // resets that arrive with a readout or a response in flight
+     if (core_in_reset && !core_reset_seen && (model.expected.size() > 0 || model.closed_events.size() > 0)) resets_in_readout++;
+     if (axi_edge && axi_in_reset && !axi_reset_seen && (model.bvalid || model.rvalid)) resets_in_response++;
++    if (axi_edge && axi_in_reset && !axi_reset_seen && model.bvalid && s_axi_bready !== 1'b1) abandoned_writes++;
++    if (axi_edge && axi_in_reset && !axi_reset_seen && model.rvalid && s_axi_rready !== 1'b1) abandoned_reads++;
+     core_reset_seen = core_in_reset;
+     if (axi_edge) axi_reset_seen = axi_in_reset;
+ 
+@@ -219,11 +223,14 @@ module htf_tb;
        end
        if (read_handshake) begin
          read_handshakes++;
@@ -262,7 +275,14 @@ index 221bb80..7c97126 100644
          if (write_handshake && s_axi_awaddr[11:2] == s_axi_araddr[11:2]) same_edge_accesses++;
        end
        model.axi_edge(cycle, axi_in_reset, core_in_reset_axi,
-@@ -251,6 +250,7 @@ module htf_tb;
+                      write_handshake, int'(s_axi_awaddr), s_axi_wdata, s_axi_wstrb, s_axi_bready === 1'b1,
+                      read_handshake, int'(s_axi_araddr), s_axi_rready === 1'b1);
++      if (write_handshake) last_write_resp = model.bresp;
++      if (read_handshake) last_read_resp = model.rresp;
+     end
+ 
+     for (int link = 0; link < NUM_LINKS; link++) data[link] = stub_data[link];
+@@ -251,6 +258,7 @@ module htf_tb;
  
    function automatic void check_fitter_link();
      htf_word item;
@@ -270,7 +290,7 @@ index 221bb80..7c97126 100644
      if (trk_valid === 1'b1) begin
        if (model.expected.size() == 0) begin
          fail($sformatf("unexpected fitter word %h", trk_data));
-@@ -308,6 +308,9 @@ module htf_tb;
+@@ -308,6 +316,9 @@ module htf_tb;
      if (!axi_in_reset && s_axi_arready !== !model.rvalid) begin
        fail($sformatf("arready %b with rvalid %b", s_axi_arready, model.rvalid));
      end
@@ -280,7 +300,7 @@ index 221bb80..7c97126 100644
    endfunction
  
    // end of a run
-@@ -596,18 +599,42 @@ module htf_tb;
+@@ -596,18 +607,42 @@ module htf_tb;
  
    // resets, driven at falling clk edges
  
@@ -331,7 +351,7 @@ index 221bb80..7c97126 100644
    task automatic core_reset_pulse(int cycles);
      rst_n <= 1'b0;
      repeat (cycles) tick();
-@@ -622,17 +649,16 @@ module htf_tb;
+@@ -622,17 +657,16 @@ module htf_tb;
  
    // until the next edge is the first one after the core reset ends
    task automatic wait_core_release();
@@ -353,7 +373,292 @@ index 221bb80..7c97126 100644
    endtask
  
    task automatic start_run();
-@@ -1621,7 +1647,9 @@ module htf_tb;
+@@ -1562,6 +1596,274 @@ module htf_tb;
+     while (writes_alive > 0 || reads_alive > 0 || model.bvalid || model.rvalid) @(negedge clk);
+   endtask
+ 
++  // directed accesses and reset edges
++
++  // a read whose handshake is at an axi_clk edge with arready high in the cycle before it
++  task automatic read_at(longint handshake, int address);
++    while (next_edge() < handshake - 1) @(negedge clk);
++    axi_read(address);
++    if (last_read_edge != handshake) begin
++      fail($sformatf("read of %h had its handshake at %0d, planned %0d", address, last_read_edge, handshake));
++    end
++  endtask
++
++  // write_latency must have been measured, and the slave must be idle from the start
++  task automatic write_at(longint handshake, int address, logic [31:0] data);
++    while (next_edge() < handshake - write_latency) @(negedge clk);
++    axi_write(address, data);
++    if (last_write_edge != handshake) begin
++      fail($sformatf("write to %h had its handshake at %0d, planned %0d", address, last_write_edge, handshake));
++    end
++  endtask
++
++  // counter reads and clears whose axi_clk edge before the handshake runs across the window of a core
++  // reset. stubs on every link in every cycle, with no event open, keep every overflow counter moving.
++  task automatic core_reset_window();
++    longint fall;
++    longint rise;
++    longint first;
++    longint last;
++    longint previous;
++    longint handshake;
++    bit slverr;
++    int link;
++    int answered [2];
++    for (int phase = 0; phase < 2; phase++) begin
++      for (int length = 2; length <= 3; length++) begin
++        answered = '{0, 0};
++        for (int step = 0; step < 8; step++) begin
++          settle_axi();
++          idle(6);
++
++          // phase 0 falls before an axi_clk edge, phase 1 before a clk edge between two
++          fall = next_edge() + 8;
++          if (axi_edge_at(fall) != (phase == 0)) fall++;
++          rise = fall + length;
++          first = axi_edge_at(fall) ? fall : fall - 1;
++          last = axi_edge_at(rise + 3) ? rise + 3 : rise + 4;
++          previous = first + 2 * step;
++          if (previous > last) break;
++          handshake = previous + 2;
++          slverr = previous >= fall + 1 && previous <= rise + 2;
++          link = step % NUM_LINKS;
++          fork
++            read_at(handshake, ADDR_STUB_OVERFLOW + 4 * link);
++            write_at(handshake, ADDR_STUB_OVERFLOW + 4 * ((link + 1) % NUM_LINKS), 0);
++            begin
++              while (next_edge() <= rise + 6 || next_edge() <= handshake + 4) begin
++                for (int index = 0; index < NUM_LINKS; index++) put_stub(index, random_stub());
++                if (next_edge() == fall) rst_n <= 1'b0;
++                if (next_edge() == rise) rst_n <= 1'b1;
++                tick();
++              end
++            end
++          join
++          if (last_read_resp !== (slverr ? RESP_SLVERR : RESP_OKAY) || last_write_resp !== last_read_resp) begin
++            fail($sformatf("replica answered %b and %b for counter accesses after edge %0d, with rst_n low from %0d to %0d",
++                           last_read_resp, last_write_resp, previous, fall, rise - 1));
++          end
++          for (int index = 0; index < NUM_LINKS; index++) axi_read(ADDR_STUB_OVERFLOW + 4 * index);
++          answered[slverr]++;
++        end
++        require(answered[0] == 2 && answered[1] >= 2,
++                $sformatf("accesses before, in and after the window, phase %0d, rst_n low for %0d edges", phase, length));
++      end
++    end
++  endtask
++
++  // syncs and stubs at the first and second clk edge after the fall are taken as usual, and a read
++  // whose edge before the handshake is the first after the fall returns the counts of the second
++  task automatic core_reset_syncs();
++    longint fall;
++    int column;
++    for (int at = 1; at <= 2; at++) begin
++      for (int early = 0; early < 2; early++) begin
++        column = 4 * at + 2 * early;
++        settle_axi();
++        configure_layers(0, 3, 512, 0);
++        sync_event();
++        four_link_cell(column, 6);
++        if (early) idle(20);
++        else wait_sync_window();
++        idle(4);
++        fall = next_edge() + 4;
++        if (!axi_edge_at(fall)) fall++;
++        fork
++          read_at(fall + 2, ADDR_SYNC_ERRORS);
++          begin
++            until_edge(fall);
++            rst_n <= 1'b0;
++            while (next_edge() < fall + 2) begin
++              if (next_edge() == fall + at - 1) begin
++                next_sync = 1'b1;
++                put_four_link_cell(column + 1, 9);
++              end
++              tick();
++            end
++            require((model.last_accept == fall + at - 1) == !early,
++                    $sformatf("sync at edge %0d after the fall %s", at, early ? "ignored" : "accepted"));
++            rst_n <= 1'b1;
++          end
++        join
++        wait_core_release();
++        axi_read(ADDR_SYNC_ERRORS);
++        for (int link = 0; link < NUM_LINKS; link++) axi_read(ADDR_STUB_OVERFLOW + 4 * link);
++      end
++    end
++    sync_event();
++    four_link_cell(20, 3);
++    close_and_drain();
++  endtask
++
++  // the five configuration registers away from their reset values
++  task automatic write_configuration();
++    axi_write(ADDR_THRESHOLD, 5);
++    axi_write(ADDR_LINK_ENABLE, 4'h7);
++    axi_write(ADDR_LAYER_ENABLE, 6'h1f);
++    configure_layers(0, 5, 512, 0);
++  endtask
++
++  // a five-layer cell in column 16 and a four-layer cell in column 8 on links 0 to 2, and a layer 5
++  // stub on link 3. the event finds 1 candidate with the written values, 2 once THRESHOLD is 4, and
++  // 6 with the reset values, whose windows spread both cells over three columns.
++  task automatic configuration_cells(int row);
++    put_stub(0, cell_stub(0, 16, row));
++    put_stub(1, cell_stub(1, 16, row));
++    put_stub(2, cell_stub(2, 16, row));
++    put_stub(3, cell_stub(5, 16, row));
++    tick();
++    put_stub(0, cell_stub(3, 16, row));
++    put_stub(1, cell_stub(4, 16, row));
++    put_stub(2, cell_stub(0, 8, row));
++    tick();
++    put_stub(0, cell_stub(1, 8, row));
++    put_stub(1, cell_stub(2, 8, row));
++    put_stub(2, cell_stub(3, 8, row));
++    tick();
++  endtask
++
++  // transfers at the first and second axi_clk edge after axi_rst_n falls, and a sync before or at
++  // the third, where the configuration registers take their reset values
++  task automatic axi_reset_boundaries();
++    htf_event events [$];
++    int found [$];
++    longint fall;
++    longint sync_edge;
++    longint release_edge;
++    longint first_cycle;
++    for (int phase = 0; phase < 2; phase++) begin
++      for (int kind = 0; kind < 5; kind++) begin
++        settle_axi();
++        write_configuration();
++        wait_sync_window();
++        idle(2);
++
++        // phase 0 falls in the clk cycle before the first axi_clk edge, phase 1 a cycle earlier
++        fall = next_axi_edge() + 6;
++        case (kind)
++          0, 1, 3: sync_edge = fall + 3;
++          2: sync_edge = fall + 4;
++          default: sync_edge = fall + 2;
++        endcase
++        fork
++          case (kind)
++            0: begin
++              fork
++                write_at(fall, ADDR_THRESHOLD, 4);
++                read_at(fall + 2, ADDR_THRESHOLD);
++              join
++            end
++            1: begin
++              fork
++                read_at(fall, ADDR_THRESHOLD);
++                write_at(fall + 2, ADDR_THRESHOLD, 4);
++              join
++            end
++            3: begin
++              // presented first at the second edge, so the readies would rise in the cycle after it
++              while (next_edge() < fall + 1) @(negedge clk);
++              axi_write(ADDR_THRESHOLD, 4);
++            end
++            default: write_at(fall + 2, ADDR_THRESHOLD, 4);
++          endcase
++          begin
++            while (next_edge() <= sync_edge + 1) begin
++              if (next_edge() == fall - phase) assert_axi_reset();
++              if (next_edge() == fall + 1 && kind == 0) s_axi_bready <= 1'b0;
++              if (next_edge() == fall + 3 && kind <= 1) begin
++                s_axi_bready <= 1'b0;
++                s_axi_rready <= 1'b0;
++              end
++              if (next_edge() == sync_edge) next_sync = 1'b1;
++              tick();
++            end
++            events.push_back(model.open_event);
++            require(model.last_accept == sync_edge, $sformatf("sync at edge %0d accepted", sync_edge));
++            configuration_cells(kind + 10 * phase);
++            release_edge = next_axi_edge();
++            axi_rst_n <= 1'b1;
++          end
++        join
++        case (kind)
++          0, 1, 4: found.push_back(2);
++          2: found.push_back(6);
++          default: found.push_back(1);
++        endcase
++
++        // the first cycle after the reset, which ends at the fifth axi_clk edge after the rise
++        wait_axi_release();
++        first_cycle = release_edge + 8;
++        if (next_axi_edge() != first_cycle) fail($sformatf("AXI reset released at %0d, first cycle ends at %0d", release_edge, next_axi_edge()));
++        read_at(first_cycle, ADDR_THRESHOLD);
++      end
++    end
++    close_and_drain();
++    foreach (events[index]) begin
++      require(events[index].trailer_cycle >= 0 && events[index].found == found[index],
++              $sformatf("event %0d of the AXI reset cases with %0d candidates, found %0d",
++                        events[index].number, found[index], events[index].found));
++    end
++    require(abandoned_writes > 0 && abandoned_reads > 0, "write and read responses held at the third edge after the fall");
++  endtask
++
++  // both resets at their minimum length, falling together or apart, with a sync, stubs and a counter
++  // read in the first cycle after each reset ends
++  task automatic both_resets_first_cycle();
++    longint core_fall;
++    longint axi_fall;
++    longint core_first;
++    longint axi_first;
++    for (int turn = 0; turn < 6; turn++) begin
++      settle_axi();
++      idle(4 + turn % 2);
++      core_fall = next_edge() + turn / 2;
++      axi_fall = next_edge() + 2 - turn / 2;
++      core_first = core_fall + 2 + 4;
++      axi_first = (axi_edge_at(axi_fall + 4) ? axi_fall + 4 : axi_fall + 5) + 8;
++      fork
++        read_at(axi_first, ADDR_STUB_OVERFLOW + 4 * (turn % NUM_LINKS));
++        begin
++          while (next_edge() <= core_first || next_edge() <= axi_first) begin
++            if (next_edge() == core_fall) rst_n <= 1'b0;
++            if (next_edge() == core_fall + 2) rst_n <= 1'b1;
++            if (next_edge() == axi_fall) assert_axi_reset();
++            if (next_edge() == axi_fall + 4) axi_rst_n <= 1'b1;
++            if (next_edge() == core_first) begin
++              next_sync = (turn % 2 == 0);
++              for (int link = 0; link < NUM_LINKS; link++) put_stub(link, random_stub());
++            end
++            tick();
++          end
++        end
++      join
++      if (turn % 2 == 0) require(model.any_accepted && model.last_accept == core_first, "sync in the first cycle after the core reset accepted");
++      else require(model.counter[COUNTER_OVERFLOW] > 0, "stub in the first cycle after the core reset counted");
++      idle(4);
++      for (int link = 0; link < NUM_LINKS; link++) axi_read(ADDR_STUB_OVERFLOW + 4 * link);
++    end
++    close_and_drain();
++  endtask
++
+   task automatic test_core_reset();
+     int hold;
+     logic [63:0] words [$];
+@@ -1616,12 +1918,19 @@ module htf_tb;
+     settle_axi();
+     close_and_drain();
+     read_all_registers();
++
++    measure_write_latency();
++    core_reset_window();
++    core_reset_syncs();
++    read_all_registers();
+     require(resets_in_readout > 0, "a core reset during a readout");
+   endtask
  
    task automatic test_axi_reset();
      int hold;
@@ -363,7 +668,7 @@ index 221bb80..7c97126 100644
      for (int round = 0; round < 10; round++) begin
        random_traffic(random_range(100, 600));
        settle_axi();
-@@ -1638,16 +1666,23 @@ module htf_tb;
+@@ -1638,16 +1947,23 @@ module htf_tb;
        end
        axi_rst_n <= 1'b1;
        wait_axi_release();
@@ -390,7 +695,7 @@ index 221bb80..7c97126 100644
      s_axi_awaddr <= 12'(ADDR_THRESHOLD);
      s_axi_wdata <= 32'd6;
      s_axi_wstrb <= 4'b1111;
-@@ -1676,25 +1711,6 @@ module htf_tb;
+@@ -1676,24 +1992,8 @@ module htf_tb;
        axi_read(ADDR_THRESHOLD);
      end
  
@@ -412,11 +717,20 @@ index 221bb80..7c97126 100644
 -    tick();
 -    wait_axi_release();
 -    idle(40);
--
++    // syncs and transfers at the edges around the third after the fall
++    axi_reset_boundaries();
+ 
      // an AXI reset after an odd number of clears keeps the count
      for (int clears = 1; clears <= 3; clears += 2) begin
-       sync_event();
-@@ -2147,18 +2163,16 @@ module htf_tb;
+@@ -1824,6 +2124,7 @@ module htf_tb;
+     end
+     wait_both_out_of_reset();
+     close_and_drain();
++    both_resets_first_cycle();
+   endtask
+ 
+   // long random traffic with random constants
+@@ -2147,18 +2448,16 @@ module htf_tb;
      sync_event();
      link_traffic(3, 1, 14);
  
@@ -437,7 +751,7 @@ index 221bb80..7c97126 100644
      axi_rst_n <= 1'b1;
      four_link_cell(21, 12);
      wait_axi_release();
-@@ -2612,18 +2626,16 @@ module htf_tb;
+@@ -2612,18 +2911,16 @@ module htf_tb;
      sync_event();
      layer_traffic(0, 2, 12);
  
@@ -458,7 +772,7 @@ index 221bb80..7c97126 100644
      axi_rst_n <= 1'b1;
      for (int layer = 0; layer < NUM_LINKS; layer++) put_stub(layer, track_stub(layer + 2, 20, 11, scale_reset(layer + 2)));
      tick();
-@@ -2831,12 +2843,11 @@ module htf_tb;
+@@ -2831,12 +3128,11 @@ module htf_tb;
      errors = 0;
      finished = 1'b0;
      cycle = 0;
@@ -476,7 +790,7 @@ index 221bb80..7c97126 100644
      core_checked = 1'b0;
      axi_checked = 1'b0;
      core_reset_edges = 0;
-@@ -2847,13 +2858,14 @@ module htf_tb;
+@@ -2847,13 +3143,16 @@ module htf_tb;
      resets_in_response = 0;
      core_reset_seen = 1'b1;
      axi_reset_seen = 1'b1;
@@ -484,6 +798,8 @@ index 221bb80..7c97126 100644
 -    axi_release_edge = -1;
 +    axi_reset_ahead = 1'b0;
 +    axi_reset_entered = 1'b0;
++    abandoned_writes = 0;
++    abandoned_reads = 0;
      write_handshakes = 0;
      response_handshakes = 0;
      read_handshakes = 0;
