@@ -47,12 +47,14 @@ max = 0
 figure = "nets_rerouted"
 max = 60
 
+# two faults of release 1.1's link unit that no port shows, caught by the
+# probe bench, planted in the copy of release 1.4's sources
 [[fault]]
-patch = "tests/faults/link_store_disabled.patch"
+patch = "tests/faults/link_store_disabled_1_4.patch"
 command = "make reset-link-bench"
 says = "FAIL  link bench"
 
 [[fault]]
-patch = "tests/faults/link_index_disabled.patch"
+patch = "tests/faults/link_index_disabled_1_4.patch"
 command = "make reset-link-bench"
 says = "FAIL  link bench"
