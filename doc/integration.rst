@@ -182,9 +182,14 @@ Resets
 
 ``rst_n`` resets the core on ``clk`` and ``axi_rst_n`` resets the AXI slave
 and the configuration registers on ``axi_clk``. Both are asynchronous and
-active low, and each passes through a two-flop synchronizer on its own clock
-(a third brings ``rst_n`` onto ``axi_clk``). There is no required order
-between them.
+active low, and there is no required order between them. Each passes through
+a synchronizer on its own clock of two flops cleared by the pin and two
+clocked flops after them, and only the last clocked flop drives the domain's
+registers and the AXI readies, so every register enters reset at one clock
+edge. A register on ``axi_clk`` samples the core synchronizer's first clocked
+flop and tells the AXI side that the core is in reset. Releases 1.0 to 1.3
+drove the registers from the second cleared flop and had a second synchronizer
+of ``rst_n`` on ``axi_clk`` for that purpose.
 
 =============  ===========  ============================
 Reset          Clock        Shortest low pulse
@@ -193,8 +198,8 @@ Reset          Clock        Shortest low pulse
 ``axi_rst_n``  ``axi_clk``  2 cycles (2836 ps)
 =============  ===========  ============================
 
-The wire from each reset pin to its synchronizers is bounded to 709 ps, so that
-all synchronizers of one reset enters reset in the same cycle. No removal
+The wire from each reset pin to its synchronizer is bounded to 709 ps, so that
+both cleared flops see the fall in the same cycle. No removal
 check is made at the pins, because the synchronizers retime the release. The
 behaviour of the block in and after reset is given in Interface, Resets.
 
@@ -255,7 +260,7 @@ Capture at the functional period with ``test_mode`` high is not timed.
 Scan chains
 -----------
 
-All flops but those of the reset synchronizers are scan flops (``SDFHx*``),
+All flops but the cleared flops of the reset synchronizers are scan flops (``SDFHx*``),
 stitched by placement into 16 chains. Chains 0 to 14 hold the ``clk`` flops in
 strips from west to east, and chain 15 holds the ``axi_clk`` flops. The kit's
 scan flops have only an inverted output, so the data inverts once at each
@@ -553,8 +558,18 @@ tool, listed in ``signoff/pending``), so release 1.3 is not signed off; the
 equivalence checker and the project's open-tool pairing of the routed netlist
 stand in and passed in the same run, as did every own check (record
 *Release 1.3*). Worst setup slack +22.1 ps at SS and worst hold slack +2.9 ps
-at FF, static IR drop 1.68% on ``VDD`` and 1.90% on ``VSS``, 87.8 mW. The
-hand-off views are those of release 1.3, in ``build/eco3/views``, written by
+at FF, static IR drop 1.68% on ``VDD`` and 1.90% on ``VSS``, 87.8 mW.
+
+Release 1.4 moves the entry into reset onto a clock edge, as a change on the
+routed layout of release 1.3 that adds 14 cells and removes 6, with its
+ports, pins, outline, placement and clock tree those of release 1.3 but for
+the new registers and the removed cells. Its whole sign-off (commit 9e80b26)
+passed 28 checks, with worst setup slack +22.2 ps at SS, worst hold slack
++2.9 ps at FF, static IR drop 1.68% on ``VDD`` and 1.90% on ``VSS`` and
+87.7 mW, and failed equiv, faults and record, so release 1.4 is not signed off.
+Faults passed once its two faults were written for release 1.4's copy of the
+sources, and ``signoff/pending`` gives the cause of the other two (record
+*Release 1.4*). The
+hand-off views are those of release 1.4, in ``build/eco4/views``, written by
 the same scripts, each corner in a session of its own, and its timing models
-were compared with flat timing of the routed block in the same run, every
-figure within 5 ps.
+were compared with flat timing of the routed block, every figure within 5 ps.

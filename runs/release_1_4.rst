@@ -1,0 +1,174 @@
+Release 1.4
+===========
+
+Release 1.4 moves the entry into reset onto a clock edge. In releases 1.0 to
+1.3 each reset synchronizer drove the domain's synchronously reset registers
+and the AXI ready masks from its second flop, which the reset pin clears at
+any time in the cycle. That output was a data input at thousands of D pins,
+each reached through its own wire, so at the edge that the fall ran into a
+register could take a mix of old and reset bits. The configuration registers,
+which the core copies into each event, and the core status, which selects
+SLVERR for counter accesses on ``axi_clk``, were exposed to this, and a
+simulation without delays could not show it.
+
+Cause and fix
+-------------
+
+The project's reset entry check (``make check-reset-entry``) walks the logic
+from the output of every flop with a clear or preset in use and lists every
+load other than the D pin of the next flop of its own synchronizer. On the
+routed netlists of release 1.0 and release 1.3 it fails::
+
+  release 1.3: 3548 failing loads (3493 flop D pins, 52 clock-gate enables,
+               3 AXI ready ports) from 6 cleared flops, none in test mode only
+  release 1.0: 3534 failing loads from 6 cleared flops
+
+The patch (``eco/reset_entry.patch``, after release 1.3's two) adds two
+clocked stages after the two cleared ones in ``htf_reset_sync`` and drives
+the registers and the ready masks from the last one, so every register of a
+domain enters reset at the third rising edge of its clock after the pin falls
+and leaves it at the fourth after the pin rises. The second synchronizer of
+``rst_n`` on ``axi_clk`` is replaced by one register, ``htf_reset_status``,
+that samples the core synchronizer's first clocked stage, so counter accesses
+answer SLVERR from before the counters take their reset values. The readies
+are masked by the clocked stage as well, so that the port and the slave
+agree on every handshake (Design review, Release 1.4).
+
+The change
+----------
+
+``eco/reset_entry.tcl`` (``make reset-layout``) runs on release 1.3's final
+database at 8 layout threads. It adds the five registers under the names
+that synthesis gives them, four inverters and a hold buffer on each new scan
+link, moves every load of each second stage to the fourth, and removes the
+former status synchronizer with the cells that served it alone (its inverter
+and tie, and the two buffers of its branch of ``rst_n``). The registers join
+the leaf of their synchronizer, and the scan chains take them as the
+procedures of release 1.1 stitch them.
+
+=====================================  ============  ===========
+Figure (the change's stage)            Release 1.3   Release 1.4
+=====================================  ============  ===========
+setup, SS, whole design (ps)           +12.2         +12.2
+hold, FF, whole design (ps)            +4.8          +4.8
+hold, FF, endpoints it can move (ps)   +11.5         +11.7
+cells added / removed                                14 / 6
+cells moved / resized                                0 / 0
+nets rerouted                                        29
+router violations                                    0
+=====================================  ============  ===========
+
+The flow's timing above uses the flow's own extraction. The first run of the
+stage put the core synchronizer's last stage ahead of a flop on a later leaf
+of ``clk``, and that scan link had +1.1 ps of hold at FF; a hold buffer on
+each new scan link, by the flop that it feeds, gave the figures above.
+
+Synthesis of the patched RTL names the kind of about 3,400 registers
+differently (``$_DFF_P_`` where release 1.3 has ``$_SDFF_PP0_``), because
+their reset now comes from a flop and not from a reset port, and it builds
+that reset as gates. The open-tool pairing of the routed netlist against the
+synthesis therefore pairs a register without a partner of its full name by
+its base name, and gave no answer in 1,200 s as one run. Proving the outputs
+that the whole run leaves open one part at a time (75 parts) passed in 445 s.
+The equivalence checker proves the synthesis equal to the patched RTL.
+
+Sign-off
+--------
+
+A first run of sign-off's layout checks on the change (``--only`` with every
+check but the function checks and equiv, at 6 jobs) passed 19 checks,
+among them frozen, lvs, drc, slack, clocks and routing, with setup +22.2 ps
+at SS and hold +2.9 ps at FF, the figures of release 1.3. Its ir check could
+not run, because the workload of release 1.3's testbench fails on the new
+reset timing (``arready 0 with rvalid 0`` at cycle 13, where that bench
+expects the slave out of reset two edges earlier), and goals then lacked the
+bench's figures.
+
+Testbench
+---------
+
+The bench, model, four-state test and clock-gate bench follow the new timing
+(Verification plan, Release 1.4). With the replicas of the synchronizers
+alone (the patch of commit 9e80b26), the twelve runs of the bench passed in
+the two-state simulator. The directed cases at each boundary of Interface,
+Resets came after the sign-off run began, in a later version of the patch;
+with them the twelve runs passed in the four-state and the two-state
+simulator (``make bench`` and ``bench-four-state`` on a copy with that
+patch), and on the RTL
+of release 1.3 the workload and the three reset runs failed there::
+
+  FAIL  workload, core_reset, axi_reset, reset_both
+  ERROR cycle 13: awready 0 wready 0 arready 1 in reset
+  ERROR cycle 1731: rresp 10, expected 00        (core_reset)
+  ERROR cycle 541: arready 0 with rvalid 0       (axi_reset)
+
+The whole sign-off
+------------------
+
+The whole sign-off of release 1.4 with the release bars ran on commit
+9e80b26 (``make signoff-1.4 SIGNOFF_ARGS=--release SIGNOFF_JOBS=8``), alone
+on the machine, from 11:28. Its checks that simulate compile the design with
+each bench, and several compiles of the main bench ran over 35 minutes each
+on one core. The own checks and the equivalence of the change ran beside it
+from 13:49 (``make reset-own-checks reset-equiv``) and passed: floorplan,
+clock tree, cells, clones, views against flat timing (every figure within
+5 ps), scan shift through 16 chains, the stage report, the reset entry check
+and its bad case, the latency and four-state tests, the link probe bench, the
+equivalence checker on the synthesis (equivalent) and the open-tool pairing
+of the routed netlist (PASS in 754 s, its bad case refused).
+
+======================  ============================  =====================
+Check                   Release 1.4                   Release 1.3
+======================  ============================  =====================
+setup, func, SS         +22.2 ps                      +22.1 ps
+hold, FF                +2.9 ps                       +2.9 ps
+static IR drop          1.68% / 1.90%                 1.68% / 1.90%
+power (TT, workload)    87.7 mW                       87.8 mW
+readout (workload)      391 cycles                    399 cycles
+bench                   16 of 16                      16 of 16
+gatesim                 24 of 24                      24 of 24
+mutants                 2 of 2                        2 of 2
+coverage                100% / 100%                   100% / 100%
+======================  ============================  =====================
+
+The readout figure is the longest readout of the workload run of release
+1.4's bench, whose events start later after the longer reset; the cause of
+the difference from release 1.3's 399 cycles was not traced.
+
+The run ended at 14:34 with ``SIGNOFF FAIL``, 28 checks passed, and three
+failed::
+
+  FAIL  equiv        2 of 6 items passed, 11032 s
+        fail registers: 12819 of 13243 registers' next states differ from the synthesised netlist
+        fail outputs: 3 of 106 outputs differ from the synthesised netlist: s_axi_arready, s_axi_awready, s_axi_wready
+  FAIL  faults       0 of 2 items passed, 115 s
+        fail link_store_disabled: the command exited with 0 and did not print 'FAIL  link bench'
+  ERROR record       0 of 1 items passed, 0 s
+  SIGNOFF FAIL htf_sector_eco4 (not signed off): 28 passed; failed: equiv, faults, record
+
+Equiv lists 3,934 registers of the routed netlist as unmatched and 908 as
+only in it (``equiv/points.txt``). Synthesis of the patched RTL builds the
+reset of about 3,400 registers as gates and names their kind otherwise, while
+the routed netlist keeps release 1.0's kinds, and the differences follow from
+the unpaired registers. The open-tool pairing by base name pairs all 13,531
+registers and proves the routed netlist equal to the same synthesis. The item
+is listed in ``signoff/pending``; [[retimed]] entries and a synthesis that
+keeps the register kinds were not tried.
+
+The faults check applied release 1.3's two fault patches, which name files
+of release 1.3's copy of the sources (``build/eco3/src``), so neither fault
+reached the probe bench of release 1.4. The same faults written for release
+1.4's copy (``tests/faults/*_1_4.patch``) were caught, and the faults check
+alone then passed::
+
+  PASS  faults       2 of 2 items passed, 106 s
+
+Record needs a run with ``--record``, which was not made. The own checks and
+equivalence that ``make signoff-1.4`` runs after sign-off were stopped,
+since the same targets had passed beside the run.
+
+Not run in this session: the release run of all five releases (releases 1.0
+to 1.3 were rebuilt here and their layouts not signed off again, but their
+design, structure and crossings checks passed with the corrected
+unread-input allowance), sign-off's bench check with the directed reset cases,
+and a rehearsal of CI.
