@@ -196,7 +196,7 @@ index 0618458..ed442e0 100644
  
    htf_event_ctl u_event_ctl (
 diff --git a/tb/htf_tb.sv b/tb/htf_tb.sv
-index 221bb80..eb35bbd 100644
+index 221bb80..746527e 100644
 --- a/tb/htf_tb.sv
 +++ b/tb/htf_tb.sv
 @@ -90,10 +90,9 @@ module htf_tb;
@@ -772,7 +772,19 @@ index 221bb80..eb35bbd 100644
      axi_rst_n <= 1'b1;
      for (int layer = 0; layer < NUM_LINKS; layer++) put_stub(layer, track_stub(layer + 2, 20, 11, scale_reset(layer + 2)));
      tick();
-@@ -2831,12 +3128,11 @@ module htf_tb;
+@@ -2827,16 +3124,23 @@ module htf_tb;
+ 
+   // run selection
+ 
++  bit run_chosen = 1'b0;
++
++  // the end of every run
++  task automatic conclude_run();
++    if (model.expected.size() != 0) fail($sformatf("%0d fitter words never sent", model.expected.size()));
++    finish_run();
++  endtask
++
+   initial begin
      errors = 0;
      finished = 1'b0;
      cycle = 0;
@@ -790,7 +802,7 @@ index 221bb80..eb35bbd 100644
      core_checked = 1'b0;
      axi_checked = 1'b0;
      core_reset_edges = 0;
-@@ -2847,13 +3143,16 @@ module htf_tb;
+@@ -2847,13 +3151,16 @@ module htf_tb;
      resets_in_response = 0;
      core_reset_seen = 1'b1;
      axi_reset_seen = 1'b1;
@@ -809,6 +821,273 @@ index 221bb80..eb35bbd 100644
      axi_epoch = 0;
      write_busy = 1'b0;
      read_busy = 1'b0;
+@@ -2899,40 +3206,234 @@ module htf_tb;
+     endcase
+ 
+     case (test_name)
+-      "workload": test_workload();
+-      "readout": test_readout();
+-      "config": test_config();
+-      "counters": test_counters();
+-      "saturation": test_saturation();
+-      "events": test_events();
+-      "core_reset": test_core_reset();
+-      "axi_reset": test_axi_reset();
+-      "reset_both": test_reset_both();
+-      "random": test_random();
+-      "link_alone": test_link_alone();
+-      "link_boundary": test_link_boundary();
+-      "link_overflow": test_link_overflow();
+-      "link_all_off": test_link_all_off();
+-      "link_reenable": test_link_reenable();
+-      "links": test_links();
+-      "banks": test_banks();
+-      "banks_links": begin
+-        // banks first, since its counts of drops are from the start of the run
+-        test_banks();
+-        restart_run();
+-        test_links();
+-      end
+-      "layer_alone": test_layer_alone();
+-      "layer_boundary": test_layer_boundary();
+-      "layer_overflow": test_layer_overflow();
+-      "layer_random": test_layer_random();
+-      "layer_reset": test_layer_reset();
+-      "layers": test_layers();
+-      default: fail($sformatf("no run named %s", test_name));
++      "workload",
++      "readout",
++      "config",
++      "counters",
++      "saturation",
++      "events",
++      "core_reset",
++      "axi_reset",
++      "reset_both",
++      "random",
++      "link_alone",
++      "link_boundary",
++      "link_overflow",
++      "link_all_off",
++      "link_reenable",
++      "links",
++      "banks",
++      "banks_links",
++      "layer_alone",
++      "layer_boundary",
++      "layer_overflow",
++      "layer_random",
++      "layer_reset",
++      "layers": run_chosen = 1'b1;
++      default: begin
++        fail($sformatf("no run named %s", test_name));
++        finish_run();
++      end
+     endcase
++  end
+ 
+-    if (model.expected.size() != 0) fail($sformatf("%0d fitter words never sent", model.expected.size()));
+-    finish_run();
++  // each run is a process of its own, which starts once the setup above has
++  // chosen it, so that the simulator builds each run's task calls into a
++  // function of its own
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "workload") begin
++      test_workload();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "readout") begin
++      test_readout();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "config") begin
++      test_config();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "counters") begin
++      test_counters();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "saturation") begin
++      test_saturation();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "events") begin
++      test_events();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "core_reset") begin
++      test_core_reset();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "axi_reset") begin
++      test_axi_reset();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "reset_both") begin
++      test_reset_both();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "random") begin
++      test_random();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "link_alone") begin
++      test_link_alone();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "link_boundary") begin
++      test_link_boundary();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "link_overflow") begin
++      test_link_overflow();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "link_all_off") begin
++      test_link_all_off();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "link_reenable") begin
++      test_link_reenable();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "links") begin
++      test_links();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "banks") begin
++      test_banks();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "banks_links") begin
++      // banks first, since its counts of drops are from the start of the run
++      test_banks();
++      restart_run();
++      test_links();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "layer_alone") begin
++      test_layer_alone();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "layer_boundary") begin
++      test_layer_boundary();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "layer_overflow") begin
++      test_layer_overflow();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "layer_random") begin
++      test_layer_random();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "layer_reset") begin
++      test_layer_reset();
++      conclude_run();
++    end
++  end
++
++  initial begin
++    wait (run_chosen);
++    if (test_name == "layers") begin
++      test_layers();
++      conclude_run();
++    end
+   end
+ 
+ endmodule
 diff --git a/tb/htf_xprop_tb.sv b/tb/htf_xprop_tb.sv
 index bc1ad1e..793ac96 100644
 --- a/tb/htf_xprop_tb.sv
