@@ -31,6 +31,39 @@ $(RESET_SRC)/design.json: $(RESET_DIR)/src.inputs
 reset-synth: $(RESET_SRC)/design.json
 	$(MAKE) synth SYNTH_DIR=$(RESET_SYNTH_DIR) RTL_FILES="$(RESET_RTL_FILES)"
 
+# the synthesis with each register named as release 1.3's routed netlist names
+# it: synthesis tags a register by the kind of reset that it sees, and the
+# reset that now comes from a flop is built as gates and tagged otherwise, so
+# sign-off's equiv would pair the registers by name with none of those tags.
+# Only names change (scripts/register_names.py); sign-off's equiv reads this
+# netlist, and the equivalence checker and the open-tool pairing the synthesis.
+RESET_NAMED := $(RESET_SYNTH_DIR)/htf_sector.named.v
+RESET_NAMED_INPUTS := scripts/register_names.py $(RESET_SYNTH_DIR)/htf_sector.synth.v $(LAYER_LAYOUT_DIR)/htf_sector.final.v
+
+.PHONY: reset-named register-names-bad
+
+reset-named: reset-synth
+	$(MAKE) $(RESET_NAMED)
+
+$(RESET_SYNTH_DIR)/named.inputs: $(RESET_NAMED_INPUTS) FORCE
+	@md5sum $(RESET_NAMED_INPUTS) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(RESET_NAMED): $(RESET_SYNTH_DIR)/named.inputs
+	$(PYTHON) scripts/register_names.py --netlist $(RESET_SYNTH_DIR)/htf_sector.synth.v \
+	  --like $(LAYER_LAYOUT_DIR)/htf_sector.final.v --out $@.new --record $(RESET_SYNTH_DIR)/register_names.txt
+	mv $@.new $@
+
+# a reference of another design is refused
+register-names-bad:
+	@mkdir -p $(RESET_DIR)/checks
+	@$(PYTHON) scripts/register_names.py --netlist tests/cases/equiv_layer_synth.v --like tests/cases/equiv_bad_synth.v \
+	  --out $(RESET_DIR)/checks/register_names_bad.v --record $(RESET_DIR)/checks/register_names_bad.txt \
+	  > $(RESET_DIR)/checks/register_names_bad.log 2>&1; status=$$?; cat $(RESET_DIR)/checks/register_names_bad.log; \
+	  test $$status -ne 0 && grep -q 'fewer than half' $(RESET_DIR)/checks/register_names_bad.log \
+	  && test ! -e $(RESET_DIR)/checks/register_names_bad.v && echo "register-names-bad: refused as expected" \
+	  || { echo "register-names-bad: a reference of another design was not refused"; exit 1; }
+
 # the change's stage on the final database of release 1.3, by its own name
 # since 11_eco.odb there is a link
 RESET_START_DB := $(LAYER_LAYOUT_DIR)/13_layer_enable.odb
@@ -89,7 +122,7 @@ reset-views: reset-layout
 	  else rm $(RESET_DIR)/views.inputs.new; fi
 	$(RESET_MAKE) views
 
-reset: reset-synth reset-views
+reset: reset-named reset-views
 
 # the layout checks of release 1.0 on the changed layout, the reset entry of
 # its routed netlist, and the latency, four-state and probe benches of its copy
@@ -122,7 +155,7 @@ reset-equiv: reset-synth $(RESET_LAYOUT_DIR)/htf_sector.final.v
 
 RESET_SIGNOFF := signoff run signoff/htf_sector_eco4.toml
 
-signoff-1.4:
+signoff-1.4: $(RESET_NAMED)
 	$(RESET_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/htf_sector_eco4 > $(SIGNOFF_LOGS)/1.4.log 2>&1; \
 	  status=$$?; $(MAKE) reset-own-checks reset-equiv >> $(SIGNOFF_LOGS)/1.4.log 2>&1 || status=1; exit $$status
 
@@ -133,6 +166,7 @@ reset-link-bench:
 
 ci-reset: ci-changes
 	@$(call ci_step,reset equivalence,$(MAKE) reset-equiv)
+	@$(call ci_step,reset register names,$(MAKE) reset-named register-names-bad)
 	@$(call ci_step,reset entry,$(MAKE) $(RESET_TAKEN) LAYOUT_DIR=$(RESET_LAYOUT_DIR) CHECKS_DIR=$(RESET_DIR)/checks \
 	  check-reset-entry check-reset-entry-bad)
 	@$(call ci_step,reset lock and frozen layout,$(RESET_SIGNOFF) --only lock$(comma)frozen --out build/signoff_reset)

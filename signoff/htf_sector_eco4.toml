@@ -2,10 +2,12 @@ include = ["signoff/htf_sector.limits.toml", "signoff/htf_sector.sources.toml", 
 name = "htf_sector_eco4"
 design = "build/eco4/src/design.json"
 
-# release 1.4: the rtl with its three patches, its synthesis, and the change
-# made on the routed database of release 1.3
+# release 1.4: the rtl with its three patches, its synthesis with each register
+# named as release 1.3's routed netlist names it (only the kind tags at the end
+# of about 3,400 names differ), and the change made on the routed database of
+# release 1.3
 [files]
-synth = "build/eco4/synth/htf_sector.synth.v"
+synth = "build/eco4/synth/htf_sector.named.v"
 def = "build/eco4/layout/htf_sector.final.def"
 gds = "build/eco4/layout/htf_sector.final.gds"
 
