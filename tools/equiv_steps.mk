@@ -197,6 +197,8 @@ equiv-clone-hinted-bad: $(EQUIV_STEP_REF_clone) $(EQUIV_STEP_NET_clone) $(EQUIV_
 	  || { echo "equiv-clone-hinted-bad: the whole step did not refuse the rewired copy with a difference (exit $$status)"; exit 1; }
 	@$(call equiv_step,clone_registers_hinted,$(EQUIV_CLONE_BAD_NETLIST),$(EQUIV_STEPS_UNCLONED),$(EQUIV_CLONE_BAD_DIR)/clone_registers_hinted); \
 	  test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_CLONE_BAD_DIR)/clone_registers_hinted/equiv.log \
-	  && grep -qF "suspect: $$(cat $(EQUIV_CLONE_BAD_DIR)/copy.txt) " $(EQUIV_CLONE_BAD_DIR)/clone_registers_hinted/equiv.log \
+	  && { grep -qF "suspect: $$(cat $(EQUIV_CLONE_BAD_DIR)/copy.txt) " $(EQUIV_CLONE_BAD_DIR)/clone_registers_hinted/equiv.log \
+	    || grep -F "registers without partner (none found): " $(EQUIV_CLONE_BAD_DIR)/clone_registers_hinted/equiv.log \
+	    | grep -qE "(: |, )golden $$(sed 's/[][$$.*^\\]/\\&/g' $(EQUIV_CLONE_BAD_DIR)/copy.txt)(,|$$)"; } \
 	  || { echo "equiv-clone-hinted-bad: the second half did not refuse the rewired copy at that copy (exit $$status)"; exit 1; }
 	@echo "equiv-clone-hinted-bad: refused as expected"
