@@ -55,3 +55,17 @@ htf_sector_eco3,setup_slack_ns,0.022091
 htf_sector_eco3,synth_cells,72431
 htf_sector_eco3,timed_endpoints,74702
 htf_sector_eco3,wire_length_um,657799
+htf_sector_eco4,bench_readout_cycles,391
+htf_sector_eco4,cell_area_um2,13622.7
+htf_sector_eco4,core_area_um2,29863.6
+htf_sector_eco4,die_area_um2,31655.2
+htf_sector_eco4,excepted_endpoints,16
+htf_sector_eco4,exceptions,7
+htf_sector_eco4,hold_slack_ns,0.002893
+htf_sector_eco4,max_delays_ns,0.709
+htf_sector_eco4,period_ns,0.709
+htf_sector_eco4,power_mw,87.7456
+htf_sector_eco4,setup_slack_ns,0.022241
+htf_sector_eco4,synth_cells,72931
+htf_sector_eco4,timed_endpoints,74721
+htf_sector_eco4,wire_length_um,657931
