@@ -563,13 +563,13 @@ at FF, static IR drop 1.68% on ``VDD`` and 1.90% on ``VSS``, 87.8 mW.
 Release 1.4 moves the entry into reset onto a clock edge, as a change on the
 routed layout of release 1.3 that adds 14 cells and removes 6, with its
 ports, pins, outline, placement and clock tree those of release 1.3 but for
-the new registers and the removed cells. Its whole sign-off (commit 9e80b26)
-passed 28 checks, with worst setup slack +22.2 ps at SS, worst hold slack
-+2.9 ps at FF, static IR drop 1.68% on ``VDD`` and 1.90% on ``VSS`` and
-87.7 mW, and failed equiv, faults and record, so release 1.4 is not signed off.
-Faults passed once its two faults were written for release 1.4's copy of the
-sources, and ``signoff/pending`` gives the cause of the other two (record
-*Release 1.4*). The
+the new registers and the removed cells. Its recorded whole sign-off (commit
+803a43c) passed 29 checks, with worst setup slack +22.2 ps at SS, worst hold
+slack +2.9 ps at FF, static IR drop 1.68% on ``VDD`` and 1.90% on ``VSS`` and
+87.7 mW, and left equiv open, where sign-off leaves bits of the banks' drop
+counters undecided (a fault of the tool, listed in ``signoff/pending``), so
+release 1.4 is not signed off; the equivalence checker and the project's
+open-tool pairing of the routed netlist stand in (record *Release 1.4*). The
 hand-off views are those of release 1.4, in ``build/eco4/views``, written by
 the same scripts, each corner in a session of its own, and its timing models
 were compared with flat timing of the routed block, every figure within 5 ps.

@@ -447,6 +447,11 @@ named loads and pass once mended. A simulation without delays cannot show a
 reset that reaches registers within a cycle, so that hazard itself is left
 to this check and is not simulated.
 
+Each run of release 1.4's bench is an initial block of its own, which starts
+once the setup block has checked the run's name, so that the two-state
+simulator builds each run's task calls into a function of its own and the
+bench compiles in minutes.
+
 Unit tests
 ----------
 

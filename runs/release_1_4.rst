@@ -102,8 +102,8 @@ of release 1.3 the workload and the three reset runs failed there::
   ERROR cycle 1731: rresp 10, expected 00        (core_reset)
   ERROR cycle 541: arready 0 with rvalid 0       (axi_reset)
 
-The whole sign-off
-------------------
+The first whole sign-off
+------------------------
 
 The whole sign-off of release 1.4 with the release bars ran on commit
 9e80b26 (``make signoff-1.4 SIGNOFF_ARGS=--release SIGNOFF_JOBS=8``), alone
@@ -153,7 +153,7 @@ the routed netlist keeps release 1.0's kinds, and the differences follow from
 the unpaired registers. The open-tool pairing by base name pairs all 13,531
 registers and proves the routed netlist equal to the same synthesis. The item
 is listed in ``signoff/pending``; [[retimed]] entries and a synthesis that
-keeps the register kinds were not tried.
+keeps the register kinds were not tried then (see below).
 
 The faults check applied release 1.3's two fault patches, which name files
 of release 1.3's copy of the sources (``build/eco3/src``), so neither fault
@@ -167,8 +167,102 @@ Record needs a run with ``--record``, which was not made. The own checks and
 equivalence that ``make signoff-1.4`` runs after sign-off were stopped,
 since the same targets had passed beside the run.
 
-Not run in this session: the release run of all five releases (releases 1.0
-to 1.3 were rebuilt here and their layouts not signed off again, but their
-design, structure and crossings checks passed with the corrected
-unread-input allowance), sign-off's bench check with the directed reset cases,
-and a rehearsal of CI.
+Not run then: the release run of all five releases (releases 1.0 to 1.3
+were rebuilt and their layouts not signed off again, but their design,
+structure and crossings checks passed with the corrected unread-input
+allowance), sign-off's bench check with the directed reset cases, and a
+rehearsal of CI.
+
+CI and the compile of the bench
+-------------------------------
+
+CI on commit ba1ac4f (the record above and its documents) failed after
+9,225 s in its function step: sign-off's coverage check stopped the compile
+of the bench after its 60 minutes, while bench and mutants passed. Verilator
+built the twelve runs of the bench, chosen by one case statement in one
+initial block, into one coroutine of 433,000 lines of C++ (27 MB), which had
+also compiled for about 50 minutes on one core in the first whole sign-off.
+Commit f632f0e gives each run an initial block of its own, which starts once
+the setup has checked the run's name. The largest file is then 6.7 MB and the
+coverage build compiles in about 2 minutes at 4 jobs; the twelve runs pass in
+both simulators, and the logs of four runs equal the former build's line for
+line. Sign-off's function checks alone then took 704 s::
+
+  PASS  bench        16 of 16 items passed, 351 s
+  PASS  coverage     3 of 3 items passed, 374 s
+  PASS  mutants      2 of 2 items passed, 700 s
+
+Sign-off's equiv and the register names
+---------------------------------------
+
+Synthesis tags each register instance with the kind of reset and enable that
+it sees. Release 1.4's reset comes from a clocked flop, which synthesis
+builds as gates, so 3,366 registers carry another tag than in the routed
+netlist (``$_DFF_P_`` for ``$_SDFF_PP0_``), and sign-off's equiv pairs
+registers by those names. ``scripts/register_names.py`` writes the synthesis
+again with the tags of release 1.3's routed netlist and changes nothing else
+(``make reset-named``; its bad case, a reference of another design, is
+refused). The same synthesis without the reset inputs named gave 25 sync
+resets, and registers named like a list of the routed netlist kept their
+own tags, so no setting of synthesis gave the routed netlist's tags.
+
+With the named synthesis every register paired, and ports, outputs, clocks,
+resets and macros passed. Only bits of the banks' drop counters
+(``g_bank[*].u_bank_queue.u_drop_counter.count``) stayed undecided, the kind
+of point that sign-off leaves open on release 1.3. ``--only equiv`` runs,
+each on the renamed netlist:
+
+=============================================  ========  ====================  =======
+Synthesis                                      Patience  Undecided bits        Time s
+=============================================  ========  ====================  =======
+as built                                       1         52 (banks 0 1 2 4 7)  693
+without the rewrites hardest to prove          1         56                    738
+operators built as in release 1.0's synthesis  1         32 (banks 1 2)        719
+as built                                       4         52                    2,547
+operators built as in release 1.0's synthesis  4         32                    2,532
+operators built as in release 1.0's synthesis  10        10 (bank 2)           2,829
+=============================================  ========  ====================  =======
+
+The operators of release 1.0 came from a run of release 1.0's synthesis
+that also wrote its choices and gave the same netlist byte for byte. No
+setting decided every bit, so the release keeps the synthesis as built and
+the item stands in ``signoff/pending`` as a fault of the tool; the open-tool
+pairing of the routed netlist against the synthesis (``make reset-equiv``)
+proves every register. Release 1.3's row was tried again with the same
+sign-off (1.6d): the same 16 bits of bank 2 stayed undecided (705 s).
+
+The second whole sign-off
+-------------------------
+
+The whole sign-off of commit 803a43c ran with ``--record``
+(``make signoff-1.4 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8``), alone on the
+machine, from 19:15 to 20:11 on 2026-12-26. Sign-off refuses ``--record``
+beside ``--release``, since a release compares its figures with the record::
+
+  SIGNOFF OPEN htf_sector_eco4 (not signed off): 29 passed; open: equiv;
+    not applicable: antenna, rebuilt, levels, record
+  OPEN  equiv        5 of 6 items passed, 2496 s
+        error registers: 52 of 14223 registers' next states are undecided:
+        g_bank[0].u_bank_queue.u_drop_counter.count[0] ... and 47 more
+
+==========================  ============================================
+Check                       Result
+==========================  ============================================
+slack                       setup +22.2 ps (func, SS), hold +2.9 ps (FF)
+ir                          1.68% on VDD, 1.90% on VSS
+power (workload, TT)        87.7 mW
+bench                       16 of 16, readout 391 cycles
+coverage                    100% of lines, 100% of branches
+mutants                     30 of 30, control 20 of 20 (90% by the main
+                            bench alone)
+gatesim                     24 of 24
+rtl                         7 of 7 (1,356 of 44,961 points on random runs)
+frozen                      7 of 7
+goals                       14 added, 6 removed, 0 moved, 0 resized, 35
+                            nets rerouted
+faults                      2 of 2
+drc, lvs                    pass (69 of 345 windows)
+equiv                       open: 52 bits of drop counters undecided
+==========================  ============================================
+
+Its figures are in ``runs/signoff.csv``.
