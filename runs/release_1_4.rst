@@ -265,4 +265,14 @@ drc, lvs                    pass (69 of 345 windows)
 equiv                       open: 52 bits of drop counters undecided
 ==========================  ============================================
 
-Its figures are in ``runs/signoff.csv``.
+Its figures are in ``runs/signoff.csv``. The own checks and equivalence that
+``make signoff-1.4`` runs after sign-off then passed (the make call ended
+with exit 0 after 4,412 s in all): floorplan, clock tree (``clk`` 296.7 to
+324.6 ps, skew 27.9 ps; ``axi_clk`` 291.6 to 298.5 ps, skew 6.9 ps), cells,
+clones, views against flat timing (every figure within 5 ps), scan shift
+through 16 chains in both simulators, the stage report, the reset entry
+check (0 failing loads from the 4 cleared flops) and its bad case, the
+transform latency (10 cycles), the four-state test, the link probe bench
+(seeds 1 and 2), the equivalence checker on the synthesis (equivalent) and
+the open-tool pairing of the routed netlist (PASS in 773 s, its bad case
+refused).
