@@ -570,6 +570,8 @@ slack +2.9 ps at FF, static IR drop 1.68% on ``VDD`` and 1.90% on ``VSS`` and
 counters undecided (a fault of the tool, listed in ``signoff/pending``), so
 release 1.4 is not signed off; the equivalence checker and the project's
 open-tool pairing of the routed netlist stand in (record *Release 1.4*). The
+release bars on commit 36b8951 (tag v1.4) ended ``SIGNOFF FAIL`` on that
+item alone. The
 hand-off views are those of release 1.4, in ``build/eco4/views``, written by
 the same scripts, each corner in a session of its own, and its timing models
 were compared with flat timing of the routed block, every figure within 5 ps.

@@ -276,3 +276,26 @@ transform latency (10 cycles), the four-state test, the link probe bench
 (seeds 1 and 2), the equivalence checker on the synthesis (equivalent) and
 the open-tool pairing of the routed netlist (PASS in 773 s, its bad case
 refused).
+
+The release bars
+----------------
+
+Sign-off with the release bars then ran alone on commit 36b8951, the
+record's commit, whose design, layout and configuration are those of
+803a43c (``signoff run signoff/htf_sector_eco4.toml -j 8 --release``, from
+21:01, 2,757 s). An open item fails at a release, so equiv fails on the same
+fault of the tool, and every other check passed; record compared the run's
+figures with ``runs/signoff.csv``::
+
+  PASS  record       16 of 16 items passed, 0 s
+  ERROR equiv        5 of 6 items passed, 2662 s
+        error registers: 52 of 14223 registers' next states are undecided:
+        g_bank[0].u_bank_queue.u_drop_counter.count[0] ... and 47 more
+  SIGNOFF FAIL htf_sector_eco4 (not signed off): 30 passed; failed: equiv;
+    not applicable: antenna, rebuilt, levels
+
+Mutants passed 30 of 30 and 20 of 20 with the extra benches; the main bench
+alone leaves the two control mutants of clock-gate enables that the
+clock-gate bench catches (``htf_transform.sv`` line 144 and
+``htf_bank_queue.sv`` line 269, each stuck at 1), as in release 1.3. Release
+1.4 is tagged v1.4 on commit 36b8951 and is not signed off.
