@@ -487,18 +487,38 @@ CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 CI_LAYOUT_CHECKS := constrained,sdc,exceptions,placement,macros,grid,routing,slack,electrical,clocks
 CI_TIMES := build/ci_times.txt
 
-# $(1) step name, $(2) command; the step's wall time goes to the log and to
-# $(CI_TIMES). A comma in the command would split the call, so it is written $(comma).
+# $(1) step name, $(2) command; the step's output goes to its own log in $(CI_LOGS)
+# and then to the output, its wall time to $(CI_TIMES), and the log of a failed
+# step is named in $(CI_FAILED). A comma in the command would split the call, so
+# it is written $(comma).
 comma := ,
-ci_step = start=$$(date +%s); $(2); status=$$?; \
+empty :=
+space := $(empty) $(empty)
+CI_LOGS := build/ci_logs
+CI_FAILED := build/ci_failed.txt
+CI_MEMORY := build/ci_memory.txt
+ci_log = $(CI_LOGS)/$(subst $(space),_,$(1)).log
+ci_step = mkdir -p $(CI_LOGS); start=$$(date +%s); { $(2); } > $(call ci_log,$(1)) 2>&1; status=$$?; \
+  cat $(call ci_log,$(1)); test $$status -eq 0 || echo $(call ci_log,$(1)) >> $(CI_FAILED); \
   echo "ci step $(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(CI_TIMES); exit $$status
 
 .PHONY: ci ci-built ci-function ci-early ci-layout ci-checks
 
+# the available memory is sampled every 15 s while the branches run; at the end
+# come the step times, the least memory seen and the last lines of each failed
+# step's log
 ci:
-	@mkdir -p build && rm -f $(CI_TIMES)
-	@$(call ci_step,all,$(MAKE) -j 8 --output-sync=target ci-function ci-early ci-layout ci-checks ci-equiv ci-eco ci-spare \
-	  ci-layer ci-reset)
+	@mkdir -p build && rm -rf $(CI_TIMES) $(CI_FAILED) $(CI_MEMORY) $(CI_LOGS)
+	@{ while true; do echo "$$(date +%s) $$(awk '/^MemAvailable:/ {print int($$2 / 1024)}' /proc/meminfo)"; \
+	  sleep 15; done > $(CI_MEMORY) & sampler=$$!; }; start=$$(date +%s); \
+	$(MAKE) -j 8 --output-sync=target ci-function ci-early ci-layout ci-checks ci-equiv ci-eco ci-spare ci-layer ci-reset; \
+	  status=$$?; kill $$sampler; \
+	  echo "ci step all: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(CI_TIMES); \
+	  echo "ci: step times"; cat $(CI_TIMES); \
+	  echo "ci: least memory available $$(sort -n -k 2 $(CI_MEMORY) | head -n 1 | cut -d ' ' -f 2) MB of $$(awk '/^MemTotal:/ {print int($$2 / 1024)}' /proc/meminfo) MB"; \
+	  if test $$status -ne 0; then \
+	    for log in $$(cat $(CI_FAILED) 2>/dev/null); do echo "ci: failed step, last lines of $$log"; tail -n 40 $$log; done; \
+	    echo "ci: steps that failed:"; grep -v ', exit 0$$' $(CI_TIMES); exit $$status; fi
 	@echo "ci: all steps passed"
 
 ci-built: $(MACRO_POWER_LIB)
