@@ -374,7 +374,9 @@ include tools/equiv_steps.mk
 EQUIV_ROUTED_NETLIST ?= $(LAYOUT_DIR)/htf_sector.final.v
 EQUIV_ROUTED_REFERENCE ?= $(SYNTH_NETLIST)
 EQUIV_ROUTED_DIR ?= build/equiv_routed
-EQUIV_ROUTED_WALL_S ?= 1200
+# a bound on a run that does not end, not a criterion: release 1.4's proof took
+# 769 s in CI's rehearsal beside the other branches
+EQUIV_ROUTED_WALL_S ?= 3600
 
 # both netlists in functional mode, without the scan outputs and the cells that have no pins
 EQUIV_ROUTED_ARGS = --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --tie scan_en=0 --tie test_mode=0 \
