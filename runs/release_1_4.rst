@@ -229,7 +229,10 @@ setting decided every bit, so the release keeps the synthesis as built and
 the item stands in ``signoff/pending`` as a fault of the tool; the open-tool
 pairing of the routed netlist against the synthesis (``make reset-equiv``)
 proves every register. Release 1.3's row was tried again with the same
-sign-off (1.6d): the same 16 bits of bank 2 stayed undecided (705 s).
+sign-off (1.6d): the same 16 bits of bank 2 stayed undecided (705 s). On
+2026-12-27 both rows were tried again with sign-off 1.6d (``--only equiv``
+on the working build): release 1.3 left the same 16 bits undecided (690 s),
+and release 1.4 as built the same 52 bits (717 s).
 
 The second whole sign-off
 -------------------------
