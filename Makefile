@@ -513,7 +513,7 @@ ci:
 	@mkdir -p build && rm -rf $(CI_TIMES) $(CI_FAILED) $(CI_MEMORY) $(CI_LOGS)
 	@{ while true; do echo "$$(date +%s) $$(awk '/^MemAvailable:/ {print int($$2 / 1024)}' /proc/meminfo)"; \
 	  sleep 15; done > $(CI_MEMORY) & sampler=$$!; }; start=$$(date +%s); \
-	$(MAKE) -j 8 --output-sync=target ci-function ci-early ci-layout ci-checks ci-equiv ci-eco ci-spare ci-layer ci-reset; \
+	$(MAKE) -j 8 --output-sync=target ci-function ci-early ci-layout ci-checks ci-equiv ci-eco ci-spare ci-layer ci-reset ci-axi-reset; \
 	  status=$$?; kill $$sampler; \
 	  echo "ci step all: $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(CI_TIMES); \
 	  echo "ci: step times"; cat $(CI_TIMES); \
@@ -528,7 +528,7 @@ ci-built: $(MACRO_POWER_LIB)
 
 # the testbench of the release in hand, which runs on its patched copy
 ci-function: $(MACRO_POWER_LIB)
-	@$(call ci_step,function,$(MAKE) reset-src && $(RESET_SIGNOFF) --only $(CI_FUNCTION_CHECKS) -j 4 --out build/signoff_function)
+	@$(call ci_step,function,$(MAKE) axi-reset-src && $(AXI_RESET_SIGNOFF) --only $(CI_FUNCTION_CHECKS) -j 4 --out build/signoff_function)
 
 ci-early: ci-built
 	@$(call ci_step,early sign-off,$(CI_SIGNOFF) --early $(LAYOUT_DIR)/htf_sector.placed.def --out build/signoff_early)
@@ -580,7 +580,7 @@ power-sources: $(LAYOUT_DIR)/htf_sector.final.def scripts/power_sources.tcl flow
 	  openroad -exit -no_init -no_splash scripts/power_sources.tcl > build/power_sources.log 2>&1 \
 	  || { tail -20 build/power_sources.log; exit 1; }
 
-# a clean rebuild of the five releases to GDS, then the whole sign-off and the
+# a clean rebuild of the six releases to GDS, then the whole sign-off and the
 # own checks of each, two side by side; outside CI. Three sign-offs at once ran
 # out of memory on a machine of 47 GB. With SIGNOFF_RELEASES="1.2 1.3" only
 # those two are signed off, and releases 1.0 and 1.1 are shown unchanged: their
@@ -589,18 +589,19 @@ power-sources: $(LAYOUT_DIR)/htf_sector.final.def scripts/power_sources.tcl flow
 # (SIGNOFF_ARGS=--record writes the runs into runs/signoff.csv)
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_RELEASES ?= 1.0 1.1 1.2 1.3 1.4
+SIGNOFF_RELEASES ?= 1.0 1.1 1.2 1.3 1.4 1.5
 SIGNOFF_UNCHANGED := $(filter-out $(SIGNOFF_RELEASES),1.0 1.1)
 SIGNOFF_JOB_COUNT := $(if $(SIGNOFF_UNCHANGED),3,2)
 
 signoff:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(VIEWS_DIR) $(CHECKS_DIR) $(ECO_DIR) $(SPARE_DIR) $(LAYER_DIR) $(RESET_DIR) \
-	  $(SIGNOFF_LOGS)
+	  $(AXI_RESET_DIR) $(SIGNOFF_LOGS)
 	$(MAKE) layout views
 	$(MAKE) eco eco-route-check
 	$(MAKE) spare spare-route-check
 	$(MAKE) layer layer-route-check
 	$(MAKE) reset reset-route-check
+	$(MAKE) axi-reset axi-reset-route-check
 	$(MAKE) power-sources $(MACRO_POWER_LIB)
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) -j $(SIGNOFF_JOB_COUNT) $(addprefix signoff-,$(SIGNOFF_RELEASES)) $(if $(SIGNOFF_UNCHANGED),unchanged-releases); \
@@ -653,3 +654,4 @@ include eco/eco.mk
 include eco/spare.mk
 include eco/eco3.mk
 include eco/eco4.mk
+include eco/eco5.mk

@@ -121,7 +121,8 @@ ECO_SIGNOFF := signoff run signoff/htf_sector_eco1.toml
 
 ci-changes: ci-built
 	@$(call ci_step,change stages to routing,$(MAKE) -j 1 eco-synth eco-layout eco-route-check spare-layout \
-	  spare-route-check layer-layout layer-route-check reset-layout reset-route-check)
+	  spare-route-check layer-layout layer-route-check reset-layout reset-route-check axi-reset-layout \
+	  axi-reset-route-check)
 
 ci-eco: ci-changes
 	@$(call ci_step,change equivalence,$(MAKE) eco-equiv)
