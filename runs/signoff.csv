@@ -69,3 +69,17 @@ htf_sector_eco4,setup_slack_ns,0.022241
 htf_sector_eco4,synth_cells,72931
 htf_sector_eco4,timed_endpoints,74721
 htf_sector_eco4,wire_length_um,657931
+htf_sector_eco5,bench_readout_cycles,393
+htf_sector_eco5,cell_area_um2,13622.3
+htf_sector_eco5,core_area_um2,29863.6
+htf_sector_eco5,die_area_um2,31655.2
+htf_sector_eco5,excepted_endpoints,16
+htf_sector_eco5,exceptions,7
+htf_sector_eco5,hold_slack_ns,0.002893
+htf_sector_eco5,max_delays_ns,0.709
+htf_sector_eco5,period_ns,0.709
+htf_sector_eco5,power_mw,87.9034
+htf_sector_eco5,setup_slack_ns,0.022071
+htf_sector_eco5,synth_cells,72714
+htf_sector_eco5,timed_endpoints,74716
+htf_sector_eco5,wire_length_um,657929
