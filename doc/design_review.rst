@@ -512,3 +512,59 @@ of the stage.
        that it feeds: 4.8 ps at FF, the figure of release 1.3.
      - The change's timing report and sign-off's slack check on release
        1.4.
+
+Release 1.5
+-----------
+
+Release 1.5 takes the AXI side into reset at the second ``axi_clk`` edge
+after ``axi_rst_n`` falls, as a change on the routed database of release
+1.4. Row A1 is the fault that it mends. Rows A2 and A3 came from working the
+change through against row E2 of release 1.4 and the scan chain of release
+1.4 before the change's stage ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A1
+     - A read handshake at one edge, ``s_axi_rready`` held low, and
+       ``axi_rst_n`` low for 2 cycles from 487 ps before the next edge.
+       The slave enters reset at the third edge after the fall, after the
+       reset has ended, so ``s_axi_rvalid`` is still high at the first
+       edge after the reset, and a master that has just left reset sees a
+       response to a request that it no longer has. AXI asks for
+       ``s_axi_rvalid`` and ``s_axi_bvalid`` low during reset.
+     - high
+     - The AXI synchronizer has one clocked stage, which drives every
+       register of the AXI side and the masks of its readies, so the
+       valids fall at the second edge after the fall and the readies are
+       low from the first.
+     - The held-response test of the ``axi_reset`` run (80 resets at ten
+       phases), which fails on release 1.4 and passes on release 1.5.
+   * - A2
+     - With one clocked stage, the flop that samples the asynchronous
+       fall of the cleared stage can be metastable while the AXI reset
+       tree reaches its D pins (row E2 of release 1.4).
+     - medium
+     - The stage drives only the AXI side, whose period is 1418 ps. At SS
+       it has 532.2 ps to settle before a register samples it and 372.4 ps
+       before ``s_axi_arready`` meets its output budget, more than the
+       328.2 ps of the core's first clocked stage before the core status
+       register, which has sampled it since release 1.4. The core keeps
+       two clocked stages.
+     - ``make axi-reset-settle`` on release 1.5 and sign-off's crossings
+       check. No test shows metastability.
+   * - A3
+     - Removing the AXI synchronizer's second clocked stage breaks the
+       ``axi_clk`` scan chain, and a new link straight into the first
+       stage would skip the hold buffer that release 1.4 put by it.
+     - low
+     - The link into the removed flop feeds that hold buffer, so the chain
+       is one flop shorter and keeps its hold margin.
+     - The change's chain record, ``check-scan`` on release 1.5 and
+       sign-off's slack check.

@@ -183,13 +183,17 @@ Resets
 ``rst_n`` resets the core on ``clk`` and ``axi_rst_n`` resets the AXI slave
 and the configuration registers on ``axi_clk``. Both are asynchronous and
 active low, and there is no required order between them. Each passes through
-a synchronizer on its own clock of two flops cleared by the pin and two
-clocked flops after them, and only the last clocked flop drives the domain's
-registers and the AXI readies, so every register enters reset at one clock
-edge. A register on ``axi_clk`` samples the core synchronizer's first clocked
-flop and tells the AXI side that the core is in reset. Releases 1.0 to 1.3
-drove the registers from the second cleared flop and had a second synchronizer
-of ``rst_n`` on ``axi_clk`` for that purpose.
+a synchronizer on its own clock of two flops cleared by the pin and clocked
+flops after them, two on ``clk`` and one on ``axi_clk``. Only the last clocked
+flop drives the domain's registers and the AXI readies, so every register
+enters reset at one clock edge: the third ``clk`` edge after ``rst_n`` falls,
+and the second ``axi_clk`` edge after ``axi_rst_n`` falls, so that the AXI
+side is in reset before the shortest reset ends. A register on ``axi_clk``
+samples the core synchronizer's first clocked flop and tells the AXI side
+that the core is in reset. Releases 1.0 to 1.3 drove the registers from the
+second cleared flop and had a second synchronizer of ``rst_n`` on ``axi_clk``
+for that purpose, and release 1.4 had two clocked flops on ``axi_clk`` as
+well.
 
 =============  ===========  ============================
 Reset          Clock        Shortest low pulse
@@ -270,27 +274,29 @@ shifted in.
 =====  ===========  =====  ========================  =========================
 Chain  Clock        Flops  ``scan_in`` x (um)        ``scan_out`` x (um)
 =====  ===========  =====  ========================  =========================
-0      ``clk``      912    8.928                     9.888
-1      ``clk``      913    23.424                    24.384
-2      ``clk``      913    37.968                    38.928
-3      ``clk``      912    52.464                    53.424
-4      ``clk``      913    67.008                    67.968
+0      ``clk``      913    8.928                     9.888
+1      ``clk``      914    23.424                    24.384
+2      ``clk``      914    37.968                    38.928
+3      ``clk``      914    52.464                    53.424
+4      ``clk``      914    67.008                    67.968
 5      ``clk``      913    81.504                    82.464
-6      ``clk``      913    96.000                    96.960
-7      ``clk``      912    110.544                   111.504
-8      ``clk``      913    125.040                   126.000
+6      ``clk``      914    96.000                    96.960
+7      ``clk``      914    110.544                   111.504
+8      ``clk``      914    125.040                   126.000
 9      ``clk``      913    139.584                   140.544
 10     ``clk``      913    154.080                   155.040
-11     ``clk``      912    168.576                   169.536
+11     ``clk``      914    168.576                   169.536
 12     ``clk``      913    183.120                   184.080
 13     ``clk``      913    197.616                   198.576
 14     ``clk``      913    212.160                   213.120
-15     ``axi_clk``  143    60.096                    61.056
+15     ``axi_clk``  155    60.096                    61.056
 =====  ===========  =====  ========================  =========================
 
 The pins of each chain are a pair on the south edge, placed under the chain's
 strip (chain 15 under the AXI pins). The order of the flops in each chain is
-written by the scan stitch stage of the layout.
+written by the scan stitch stage of the layout, and each change on the routed
+layout records the chains as it leaves them. The table gives the chains of
+release 1.5.
 
 Hand-off views
 --------------
@@ -571,7 +577,20 @@ counters undecided (a fault of the tool, listed in ``signoff/pending``), so
 release 1.4 is not signed off; the equivalence checker and the project's
 open-tool pairing of the routed netlist stand in (record *Release 1.4*). The
 release bars on commit 36b8951 (tag v1.4) ended ``SIGNOFF FAIL`` on that
-item alone. The
-hand-off views are those of release 1.4, in ``build/eco4/views``, written by
-the same scripts, each corner in a session of its own, and its timing models
-were compared with flat timing of the routed block, every figure within 5 ps.
+item alone.
+
+Release 1.5 takes the AXI side into reset at the second ``axi_clk`` edge after
+``axi_rst_n`` falls (Resets), as a change on the routed layout of release 1.4
+that removes the AXI synchronizer's second clocked flop and its inverter and
+adds no cell. Its ports, pins, outline, placement and clock tree are those of
+release 1.4 but for the removed cells, and the ``axi_clk`` scan chain is one
+flop shorter (Scan chains). Its recorded whole sign-off (commit b9514b3)
+passed 29 checks, with worst setup slack +22.1 ps at SS, worst hold slack
++2.9 ps at FF, static IR drop 1.68% on ``VDD`` and 1.90% on ``VSS`` and
+87.9 mW, and left equiv open on the same kind of undecided drop-counter bits
+as releases 1.3 and 1.4, so release 1.5 is not signed off; the equivalence
+checker and the project's open-tool pairing of the routed netlist stand in
+(record *Release 1.5*). The hand-off views are those of release 1.5, in
+``build/eco5/views``, written by the same scripts, each corner in a session
+of its own, and its timing models were compared with flat timing of the
+routed block, every figure within 5 ps.

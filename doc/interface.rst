@@ -9,12 +9,13 @@ slave holds the configuration and the overflow counters. This document gives
 everything that can be seen at the ports and registers. Timing inside the block
 is in the specification.
 
-The document describes release 1.4. Release 1.1 added the ``LINK_ENABLE``
+The document describes release 1.5. Release 1.1 added the ``LINK_ENABLE``
 register, with which the control system can have the block ignore a link whose
 stubs are not to be trusted. Release 1.2 changed no function. Release 1.3 added
 the ``LAYER_ENABLE`` register, with which the control system keeps the stubs of
 a failed or noisy detector layer from voting, while tracks are still found on
-the other layers. Release 1.4 changes when a reset takes effect (see Resets).
+the other layers. Release 1.4 changes when a reset takes effect, and release
+1.5 takes the AXI side into reset one ``axi_clk`` edge sooner (see Resets).
 Everything else is as in release 1.0. With ``LINK_ENABLE``
 at its reset value the block behaves as release 1.0 does, and with
 ``LAYER_ENABLE`` at its reset value as release 1.1 and 1.2 do. In release 1.0
@@ -343,7 +344,8 @@ a write and a read proceed independently of each other.
 * A write takes effect only with ``s_axi_wstrb`` equal to 1111. Any other
   strobe answers SLVERR and changes nothing.
 * Responses are OKAY (00) or SLVERR (10). Read data of an SLVERR is zero.
-* No transfer is accepted while ``axi_clk`` is in reset.
+* While the AXI side is in reset (see Resets), ``s_axi_bvalid`` and
+  ``s_axi_rvalid`` are low and no transfer is accepted.
 
 Register map
 ------------
@@ -448,14 +450,27 @@ Resets
 the AXI slave and the configuration registers. Both are asynchronous and
 active low. Each is taken through a synchronizer on its own clock, which every
 register of the domain reads, so all of them enter and leave reset at the same
-edge. The synchronized reset is asserted from the second rising edge of the
-clock after the input falls, so the registers take their reset values at the
-third, and it is released at the fourth rising edge after the input rises. The
-first cycle after a reset ends is the one that ends at the fifth rising edge
-after the input rises. Each reset input must be held low for at least 2
-cycles of its own clock, 1418 ps for ``rst_n`` and 2836 ps for ``axi_rst_n``.
-In releases 1.0 to 1.3 a domain entered reset as soon as its input fell, and
-left it at the second rising edge after the input rose.
+edge. Each reset input must be held low for at least 2 cycles of its own
+clock, 1418 ps for ``rst_n`` and 2836 ps for ``axi_rst_n``.
+
+Edges are counted from the input's fall or rise, the first being the first
+rising edge of the domain's clock after it.
+
+=========  =====================  ======================  ========================
+Domain     Reset values taken at  Synchronized reset      First cycle after reset
+           (edge after the fall)  released at (edge       ends at (edge after the
+                                  after the rise)         rise)
+=========  =====================  ======================  ========================
+core       third ``clk``          fourth ``clk``          fifth ``clk``
+AXI side   second ``axi_clk``     third ``axi_clk``       fourth ``axi_clk``
+=========  =====================  ======================  ========================
+
+The AXI side therefore enters reset, with ``s_axi_bvalid`` and
+``s_axi_rvalid`` low, before a reset of the shortest length ends. In releases
+1.0 to 1.3 a domain entered reset as soon as its input fell and left it at the
+second rising edge after the input rose, and in release 1.4 the AXI side took
+its reset values at the third ``axi_clk`` edge after the fall and left reset at
+the fourth after the rise, as the core does.
 
 A reset of the core takes effect at the third rising ``clk`` edge after
 ``rst_n`` falls. It discards the open event, every stub and write in flight
@@ -472,14 +487,14 @@ reset.
 
 A reset of the AXI side alone returns ``THRESHOLD``, ``BEND_SCALE``,
 ``BEND_TOL``, ``LINK_ENABLE`` and ``LAYER_ENABLE`` to their reset values at
-the third rising ``axi_clk`` edge after ``axi_rst_n`` falls, and leaves the
+the second rising ``axi_clk`` edge after ``axi_rst_n`` falls, and leaves the
 core running. An event whose sync is sampled at or after that edge takes the
 reset values, and an event whose sync is sampled before it keeps the values
-written before it. The readies are low from the second rising ``axi_clk``
-edge after ``axi_rst_n`` falls. A transfer whose handshake is at the first or
-second edge is carried out, and ``s_axi_bvalid`` and ``s_axi_rvalid`` fall at
-the third edge, so a response that has not been taken by then is abandoned.
-The counters are not affected, and no counter is cleared by an AXI reset.
+written before it. The readies are low from the first rising ``axi_clk``
+edge after ``axi_rst_n`` falls. A transfer whose handshake is at that edge is
+carried out, and ``s_axi_bvalid`` and ``s_axi_rvalid`` fall at the second
+edge, so a response that has not been taken by then is abandoned. The
+counters are not affected, and no counter is cleared by an AXI reset.
 
 Both resets together return the whole block to its state after power-up and
 reset. There is no order between them.

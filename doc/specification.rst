@@ -292,7 +292,9 @@ bits, counters, state machines, touched bits and configuration registers are
 reset, and datapath registers are not. A third synchronizer brings ``rst_n``
 onto ``axi_clk``, so that ``htf_csr`` knows when counter accesses must answer
 SLVERR. In test mode the synchronizer outputs are forced inactive. Release
-1.4 takes the resets from clocked stages instead (see Release 1.4).
+1.4 takes the resets from clocked stages instead (see Release 1.4), and
+release 1.5 takes the AXI side's reset from the first of them (see Release
+1.5).
 
 Clock gates are instantiated through ``htf_clock_gate`` on the transform
 pipelines, the column units, the bank queues and the readout, which are idle
@@ -804,4 +806,34 @@ core status            one scan flop on the ``axi_clk`` leaf, reading the
                        ``rst_n`` are removed
 scan                   the five flops join a chain of their clock, and each
                        new scan link has a hold buffer by the flop that it feeds
+=====================  =====================================================
+
+Release 1.5
+-----------
+
+Release 1.5 takes the AXI side into reset one ``axi_clk`` edge sooner and
+changes nothing else. With two clocked stages the slave took its reset values
+at the third ``axi_clk`` edge after ``axi_rst_n`` fell, after the end of a
+reset of the shortest length (2 cycles), so a response that the master held
+was still offered in the master's first cycle after the reset. The AXI
+synchronizer now has one clocked stage (``CLOCKED_STAGES`` of
+``htf_reset_sync`` is 1), and ``stage3_n`` (OR ``test_mode``) drives every
+register of the AXI side and the masks of its readies. They still enter
+reset at one edge of ``axi_clk``, the second after the fall, and the
+readies are masked from the first. ``stage3_n`` samples the asynchronous fall
+of ``stage2_n`` and can go metastable, but it has the rest of the 1418 ps
+``axi_clk`` period to settle before the registers sample it. The core
+synchronizer keeps both clocked stages. The timing at the ports is given in
+Interface, Resets.
+
+=====================  =====================================================
+Part                   Change on the routed database of release 1.4
+=====================  =====================================================
+reset                  every load of the AXI ``stage4_n`` but its scan link
+                       moves to ``stage3_n``
+removed                ``stage4_n`` of the AXI synchronizer and the inverter
+                       before it
+scan                   the link into the removed flop feeds the hold buffer
+                       ahead of ``stage3_n``, so the ``axi_clk`` chain is one
+                       flop shorter
 =====================  =====================================================

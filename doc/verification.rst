@@ -452,6 +452,49 @@ once the setup block has checked the run's name, so that the two-state
 simulator builds each run's task calls into a function of its own and the
 bench compiles in minutes.
 
+Release 1.5
+-----------
+
+Release 1.5 takes the AXI side into reset one ``axi_clk`` edge sooner
+(Interface, Resets). Each replica of the model takes the edge at which its
+domain takes its reset values, the third on ``clk`` and the second on
+``axi_clk``, and the domain is in reset from that edge after the fall
+through the edge after the rise that is one later. The patch of release 1.5
+(``eco/axi_reset_entry.patch``) moves the bench's AXI cases one ``axi_clk``
+edge: handshakes at the last edge before the fall and the first after it,
+syncs at the ``clk`` edge before the second ``axi_clk`` edge, at it and at
+the first, the link and layer runs' sync at the second edge, and the first
+cycle after the reset at the fourth edge after the rise. The four-state test
+judges from the third ``clk`` edge (the second of ``axi_clk``).
+
+The ``axi_reset`` run starts with a directed test of responses held through
+the shortest AXI reset. A write, a read or both complete their handshakes one
+or two ``axi_clk`` edges before the fall, and the master then holds
+``s_axi_bready`` and ``s_axi_rready`` low. ``axi_rst_n`` falls at ten phases
+of the ``axi_clk`` cycle (1 ps after an edge, 1 ps before the next, 1 ps on
+either side of the ``clk`` edge between and at six points between) and rises
+exactly 2836 ps later, 80 resets in all. At every ``axi_clk`` edge the
+pending valid must be high at the first and second edge after the fall, and
+both valids must be low from the third edge to the first edge after the
+reset. On the RTL of release 1.4 all 80 resets fail it::
+
+  ERROR cycle 39: held response kept through a minimum AXI reset: rvalid not
+    low at axi_clk edge 3 after axi_rst_n fell, 1 after it rose (write 0 and
+    read 1 axi_clk edges before a fall 1 ps after an edge)
+  NOTE cycle 1941: held responses: 80 minimum AXI resets at 10 phases, 80
+    with a valid high from the third edge after the fall
+
+and on release 1.5 none does, in the two-state and the four-state simulator.
+With the patch of commit b9514b3 the twelve runs passed in both simulators,
+and the latency, four-state, clock-gate and link benches passed.
+
+Two things are not checked. A response whose ready is high at the second
+edge after the fall completes its handshake at the edge at which the slave
+takes its reset values, and the bench counts it as abandoned without judging
+which the master should see. The four-state test passes on release 1.4 as
+well, since both releases have every AXI output known by the third ``clk``
+edge.
+
 Unit tests
 ----------
 
@@ -468,8 +511,8 @@ is the unit-level test of finding R9.
 The x-propagation test (``htf_xprop_tb``) runs in the four-state simulator with
 the register files uninitialized. It holds both resets for 8 cycles, then runs
 AXI reads and writes, one event with a six-layer cell and a closing sync, and
-checks at every falling edge of ``clk`` from the fifth edge in reset on (the
-third edge of ``axi_clk``, at which the AXI side takes its reset values) that
+checks at every falling edge of ``clk`` from the third edge in reset on (the
+second edge of ``axi_clk``, at which the AXI side takes its reset values) that
 no control output is unknown, nor ``trk_data``, ``s_axi_rdata`` or
 ``s_axi_bresp`` while its valid is high. With ``+skip_reset`` it must fail.
 This covers the four-state part of finding R7.
