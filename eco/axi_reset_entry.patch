@@ -100,7 +100,7 @@ index ed442e0..24785c2 100644
      .rst_in_n     (axi_rst_n),
      .test_mode    (test_mode),
 diff --git a/tb/htf_tb.sv b/tb/htf_tb.sv
-index 746527e..2a213af 100644
+index 746527e..aaa8953 100644
 --- a/tb/htf_tb.sv
 +++ b/tb/htf_tb.sv
 @@ -110,6 +110,7 @@ module htf_tb;
@@ -419,7 +419,178 @@ index 746527e..2a213af 100644
      wait_axi_release();
      axi_read(ADDR_LAYER_ENABLE);
      idle(40);
-@@ -3136,8 +3267,8 @@ module htf_tb;
+@@ -2999,6 +3130,148 @@ module htf_tb;
+     return even == 2 && odd == 2;
+   endfunction
+ 
++  // rows row and row + 1 of the even column and rows row + 1 and row + 2 of the odd column, with
++  // bend_tol 1. row may be 7 to 22 in every bank, and the odd column of bank - 1 takes row.
++  function automatic logic [63:0] stair_stub(int layer, int bank, int row);
++    return make_stub(layer, 2 * bank - NUM_COLUMNS / 2, 3423,
++                     (row + 1) * 2048 - 32768 + 1024 - (2 * bank + 1 - NUM_COLUMNS / 2) * phi_step(3423),
++                     random_z(), random_reserved());
++  endfunction
++
++  // count requests to the bank in one of the shapes for that count, with layer 3 at bend_tol 0 and
++  // layer 4 at bend_tol 1. the shapes in request order are the even row, the odd row, the upper even
++  // row alone and the upper odd row alone for one request, the even pair, the odd pair and one row in
++  // both columns for two, the even pair and the lower odd row for three, and every request for four.
++  function automatic logic [63:0] count_stub(int bank, int count, int shape, int row);
++    int even;
++    even = 2 * bank;
++    if (count == 1) begin
++      if (shape % 4 < 2) return cell_stub(3, even + shape % 4, row);
++      return crossing_stub(3, even + shape % 2, 1'b0);
++    end
++    if (count == 2) begin
++      if (shape % 3 < 2) return pair_stub(3, even + shape % 3, row);
++      return row_stub(4, even, row);
++    end
++    if (count == 3) return pair_stub(4, even, row);
++    return stair_stub(4, bank, row);
++  endfunction
++
++  function automatic int bank_requests(logic [63:0] word, int bank);
++    int columns [$];
++    int rows [$];
++    int layer;
++    int count;
++    layer = stub_layer(word);
++    stub_cells(word, model.open_event.bend_scale[layer], model.open_event.bend_tol[layer], columns, rows);
++    count = 0;
++    foreach (columns[item]) if (columns[item] / 2 == bank) count++;
++    return count;
++  endfunction
++
++  function automatic int fewest_stubs(logic [3:0] taken);
++    int fewest;
++    fewest = -1;
++    for (int link = 0; link < NUM_LINKS; link++) begin
++      if (!taken[link] && (fewest < 0 || model.open_event.stub_count[link] < model.open_event.stub_count[fewest])) fewest = link;
++    end
++    return fewest;
++  endfunction
++
++  // the links send counts[link] requests to the bank in one cycle. with fill set, the links with the
++  // fewest stubs fill the rest of the queue in the next cycle, so that a request given a second entry
++  // causes a drop there. a request given no entry is dropped at once.
++  task automatic rank_probe(int bank, int counts [NUM_LINKS], int shapes [NUM_LINKS], int rows [NUM_LINKS], bit fill);
++    logic [63:0] word;
++    int total;
++    int link;
++    int count;
++    logic [3:0] taken;
++
++    for (int index = 0; index < NUM_LINKS; index++) begin
++      if (model.open_event.stub_count[index] > MAX_STUBS - 2) begin
++        sync_event();
++        break;
++      end
++    end
++
++    total = 0;
++    for (int index = 0; index < NUM_LINKS; index++) begin
++      if (counts[index] == 0) continue;
++      word = count_stub(bank, counts[index], shapes[index], rows[index]);
++      require(bank_requests(word, bank) == counts[index], $sformatf("%0d requests of link %0d in bank %0d", counts[index], index, bank));
++      put_stub(index, word);
++      total += counts[index];
++    end
++    tick();
++
++    taken = '0;
++    while (fill && total < QUEUE_DEPTH) begin
++      link = fewest_stubs(taken);
++      count = (QUEUE_DEPTH - total > 4) ? 4 : QUEUE_DEPTH - total;
++      word = count_stub(bank, count, shapes[0], 20);
++      require(bank_requests(word, bank) == count, $sformatf("%0d requests to fill bank %0d", count, bank));
++      put_stub(link, word);
++      taken[link] = 1'b1;
++      total += count;
++    end
++    if (fill) tick();
++    idle(9);
++  endtask
++
++  // every count of requests ahead of links 1, 2 and 3, with every count of link 2 and every split of the
++  // count ahead of link 2 between links 0 and 1, and one request of link 3 last
++  task automatic rank_counts(int bank);
++    int counts [NUM_LINKS];
++    int shapes [NUM_LINKS];
++    int rows [NUM_LINKS];
++    int turn;
++    int low;
++    int splits;
++    int choices;
++
++    turn = 0;
++    for (int ahead = 0; ahead < QUEUE_DEPTH; ahead++) begin
++      low = (ahead > 4) ? ahead - 4 : 0;
++      splits = ((ahead < 4) ? ahead : 4) - low + 1;
++      choices = ((ahead > 3) ? QUEUE_DEPTH - 1 - ahead : 4) + 1;
++      for (int probe = 0; probe < ((splits > choices) ? splits : choices); probe++) begin
++        counts[0] = low + probe % splits;
++        counts[1] = ahead - counts[0];
++        counts[2] = probe % choices;
++        counts[3] = 1;
++        for (int link = 0; link < NUM_LINKS; link++) begin
++          shapes[link] = turn + link;
++          rows[link] = 7 + 5 * link;
++        end
++        rank_probe(bank, counts, shapes, rows, 1'b1);
++        turn++;
++      end
++    end
++  endtask
++
++  // layers 0 to 2 on the rows with two set bits, over banks first to first + 2
++  task automatic band_background(int first);
++    for (int row = 0; row < NUM_ROWS; row++) begin
++      if ($countones(5'(row)) != 2) continue;
++      for (int layer = 0; layer < 3; layer++) put_stub(layer, row_stub(layer, 2 * first + 3, row));
++      tick();
++      idle(8);
++    end
++  endtask
++
++  // a band cell (a row with two set bits) that a probe writes becomes a candidate. link 0 writes band
++  // cells, and so does the last request of link 1 (of link 2 in the last probe), no cell twice in a bank,
++  // and no row of another link in the probe lies within theirs. a request given the entry of an earlier
++  // link's request then moves that write to a row of more set bits, and the band cell falls below the
++  // threshold.
++  task automatic rank_merges(int bank);
++    int counts [6][NUM_LINKS] = '{'{1, 0, 0, 1}, '{1, 1, 1, 1}, '{1, 2, 2, 1}, '{1, 3, 3, 1}, '{1, 4, 0, 1}, '{1, 0, 4, 1}};
++    int shapes [6][NUM_LINKS] = '{'{0, 0, 0, 1}, '{0, 1, 0, 1}, '{0, 1, 0, 1}, '{0, 0, 0, 1}, '{0, 0, 0, 0}, '{0, 0, 0, 0}};
++    int rows [6][NUM_LINKS] = '{'{3, 0, 0, 7}, '{5, 6, 13, 11}, '{6, 9, 13, 19}, '{9, 19, 11, 29}, '{10, 15, 0, 27}, '{17, 0, 22, 29}};
++    for (int probe = 0; probe < 6; probe++) rank_probe(bank, counts[probe], shapes[probe], rows[probe], 1'b0);
++  endtask
++
+   task automatic test_banks();
+     int drops;
+     logic [63:0] word;
+@@ -3058,6 +3331,21 @@ module htf_tb;
+       end
+     end
+ 
++    // request ranks in every bank, first by the counts ahead of each link and then by merges into the
++    // entries of earlier links, with three banks to an event so that every candidate is sent
++    configure_layers(3, 3, 512, 0);
++    sync_event();
++    drops = model.total_drops;
++    for (int bank = 0; bank < NUM_BANKS; bank++) rank_counts(bank);
++    configure_layers(0, 2, 512, 3);
++    for (int first = 0; first < NUM_BANKS; first += 3) begin
++      sync_event();
++      band_background(first);
++      for (int bank = first; bank < first + 3 && bank < NUM_BANKS; bank++) rank_merges(bank);
++    end
++    require(model.total_drops == drops, "rank probes without drops");
++    for (int bank = 0; bank < NUM_BANKS; bank++) axi_read(ADDR_DROP_COUNT + 4 * bank);
++
+     // duplicates in rows 1 of both columns of every bank
+     configure_layers(0, 4, 512, 0);
+     sync_event();
+@@ -3136,8 +3424,8 @@ module htf_tb;
      errors = 0;
      finished = 1'b0;
      cycle = 0;
@@ -430,7 +601,7 @@ index 746527e..2a213af 100644
      core_in_reset = 1'b0;
      axi_in_reset = 1'b0;
      core_in_reset_axi = 1'b0;
-@@ -3155,6 +3286,7 @@ module htf_tb;
+@@ -3155,6 +3443,7 @@ module htf_tb;
      axi_reset_entered = 1'b0;
      abandoned_writes = 0;
      abandoned_reads = 0;
