@@ -100,7 +100,7 @@ index ed442e0..24785c2 100644
      .rst_in_n     (axi_rst_n),
      .test_mode    (test_mode),
 diff --git a/tb/htf_tb.sv b/tb/htf_tb.sv
-index 746527e..aaa8953 100644
+index 746527e..7462624 100644
 --- a/tb/htf_tb.sv
 +++ b/tb/htf_tb.sv
 @@ -110,6 +110,7 @@ module htf_tb;
@@ -419,12 +419,13 @@ index 746527e..aaa8953 100644
      wait_axi_release();
      axi_read(ADDR_LAYER_ENABLE);
      idle(40);
-@@ -2999,6 +3130,148 @@ module htf_tb;
+@@ -2999,6 +3130,150 @@ module htf_tb;
      return even == 2 && odd == 2;
    endfunction
  
-+  // rows row and row + 1 of the even column and rows row + 1 and row + 2 of the odd column, with
-+  // bend_tol 1. row may be 7 to 22 in every bank, and the odd column of bank - 1 takes row.
++  // rows row and row + 1 of the even column and rows row + 1 and row + 2 of the odd column. r 3423 gives
++  // a step of 1100, so with the middle edge in the middle of row + 1 the outer edges lie 76 beyond its
++  // boundaries. row may be 7 to 22 in every bank, and with bend_tol 1 the odd column of bank - 1 takes row.
 +  function automatic logic [63:0] stair_stub(int layer, int bank, int row);
 +    return make_stub(layer, 2 * bank - NUM_COLUMNS / 2, 3423,
 +                     (row + 1) * 2048 - 32768 + 1024 - (2 * bank + 1 - NUM_COLUMNS / 2) * phi_step(3423),
@@ -435,6 +436,7 @@ index 746527e..aaa8953 100644
 +  // layer 4 at bend_tol 1. the shapes in request order are the even row, the odd row, the upper even
 +  // row alone and the upper odd row alone for one request, the even pair, the odd pair and one row in
 +  // both columns for two, the even pair and the lower odd row for three, and every request for four.
++  // the shapes at bend_tol 1 also write the odd column of bank - 1.
 +  function automatic logic [63:0] count_stub(int bank, int count, int shape, int row);
 +    int even;
 +    even = 2 * bank;
@@ -568,7 +570,7 @@ index 746527e..aaa8953 100644
    task automatic test_banks();
      int drops;
      logic [63:0] word;
-@@ -3058,6 +3331,21 @@ module htf_tb;
+@@ -3058,6 +3333,21 @@ module htf_tb;
        end
      end
  
@@ -590,7 +592,7 @@ index 746527e..aaa8953 100644
      // duplicates in rows 1 of both columns of every bank
      configure_layers(0, 4, 512, 0);
      sync_event();
-@@ -3136,8 +3424,8 @@ module htf_tb;
+@@ -3136,8 +3426,8 @@ module htf_tb;
      errors = 0;
      finished = 1'b0;
      cycle = 0;
@@ -601,7 +603,7 @@ index 746527e..aaa8953 100644
      core_in_reset = 1'b0;
      axi_in_reset = 1'b0;
      core_in_reset_axi = 1'b0;
-@@ -3155,6 +3443,7 @@ module htf_tb;
+@@ -3155,6 +3445,7 @@ module htf_tb;
      axi_reset_entered = 1'b0;
      abandoned_writes = 0;
      abandoned_reads = 0;
