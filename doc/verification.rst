@@ -488,6 +488,33 @@ and on release 1.5 none does, in the two-state and the four-state simulator.
 With the patch of commit b9514b3 the twelve runs passed in both simulators,
 and the latency, four-state, clock-gate and link benches passed.
 
+Sign-off's mutant draw on release 1.5's RTL left one mutant alive in the
+recorded sign-off of commit b9514b3 (29 of 30): in bank 11's queue the rank
+ahead of link 2 held at offset 3 (``links_ahead``, a term of ``rank_sum``
+stuck at 1), which gives a request of link 2 a second queue entry. The
+``banks`` run now sends each bank every count of requests ahead of links 1
+to 3 in one cycle, with every count of link 2 and every split of the count
+ahead of it between links 0 and 1, and fills the rest of the queue in the
+next cycle, so that a request given a second entry causes a drop and one
+given none is dropped at once. Band cells (rows with two set bits) under
+three background layers catch a request merged into the entry of an earlier
+link, since the band cell then falls below the threshold. The run grows from
+213,849 to 223,779 cycles.
+
+Faults planted by hand in copies of the RTL each make ``banks_links`` fail
+in both simulators. The survivor is read as one term of ``rank_sum`` held at
+1, where ``links_ahead[2][3]`` of bank 11 feeds the rank ahead of link 3 when
+link 2 sends three or four requests; both such copies passed the former
+bench. The whole bit ``links_ahead[2][3]`` stuck at 1 in bank 11, and
+``links_ahead[1][1]`` and ``links_ahead[3][5]`` stuck at 1 and
+``links_ahead[3][0]`` stuck at 0 in every bank, fail as well, but the former
+bench already caught them. A sweep in the two-state simulator of every such
+bit stuck at 0 or 1 that can change an output, in one bank or all, found all
+901 caught, against 114 of 848 single-bank faults alive before. The release
+bars of commit e11e7e9 drew the same mutants and caught 30 of 30. The stuck
+bits where they feed the rank of one request alone are not all caught: in
+bank 11, 69 of 470 still pass all twelve runs (115 before).
+
 Two things are not checked. A response whose ready is high at the second
 edge after the fall completes its handshake at the edge at which the slave
 takes its reset values, and the bench counts it as abandoned without judging

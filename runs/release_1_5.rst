@@ -132,3 +132,57 @@ failing loads of 4 reached from 4 cleared flops) and its bad case, the
 latency (10 cycles) and four-state tests, the link probe bench, the
 equivalence checker on the synthesis (equivalent) and the open-tool pairing
 of the routed netlist (PASS in 453 s, its bad case refused).
+
+The mutant and the test of the queue ranks
+------------------------------------------
+
+The mutants check of that run passed with 29 of 30. The survivor sat in bank
+11's queue: the rank ahead of link 2 held at offset 3 (``links_ahead``, a
+term of ``rank_sum`` stuck at 1), which gives a request of link 2 a second
+queue entry. Commit e11e7e9 adds to the ``banks`` run every count of
+requests ahead of each link in every bank, and band cells that show a request
+merged into an earlier link's entry (Verification plan, Release 1.5). The
+survivor is read as one term held at 1, where the bit feeds the rank ahead of
+link 3 when link 2 sends three or four requests; copies of the RTL with
+either form passed the former bench and fail ``banks_links`` now, in both
+simulators. Whole bits stuck in every bank fail too, though the former bench
+caught them already::
+
+  term, 3 requests    ERROR cycle 179471: event 283 fitter word c046c00000800000, expected c046c00000000000
+  term, 4 requests    ERROR cycle 180154: event 284 fitter word c047000000800000, expected c047000000000000
+  [2][3] bank 11      ERROR cycle 169749: event 268 fitter word 40432ef3c0000000, expected 404330f7c0000000
+  [1][1] every bank   ERROR cycle 172161: event 272 fitter word 40440307c0000000, expected 404400f7c0000000
+  [3][5] every bank   ERROR cycle 169713: event 268 fitter word 404320f3c0000000, expected 404320f7c0000000
+  [3][0] stuck at 0   ERROR cycle 169641: event 268 fitter word 404300f5c0000000, expected 404300f7c0000000
+
+The stuck bits where they feed the rank of one request alone are not all
+caught (69 of 470 in bank 11 pass every run, 115 before).
+
+The release bars
+----------------
+
+The release bars ran on commit e11e7e9 (``make signoff-1.5
+SIGNOFF_ARGS=--release SIGNOFF_JOBS=8``), alone on the machine but for the
+end of the runs of the faults above, from 05:57 on 2026-12-27::
+
+  PASS  bench        16 of 16 items passed, 1035 s
+  ERROR equiv        5 of 6 items passed, 1924 s
+  PASS  mutants      2 of 2 items passed, 1974 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL htf_sector_eco5 (not signed off): 30 passed; failed: equiv;
+    not applicable: antenna, rebuilt, levels
+
+Every figure of the record was within 2%. Mutants caught 30 of 30 with the
+test above, and control mutants 19 of 20 by the main bench alone, which is
+what binds at a release: the survivor holds link 1's transform clock gate
+open (``htf_transform.sv`` line 144), the kind of mutant that the clock-gate
+bench catches outside a release. Equiv left the same 48 bits undecided.
+
+The own checks and the equivalence of the change ran after it and passed
+again, the open-tool pairing of the routed netlist in 459 s. The target's
+exit status is 2, from the sign-off verdict alone.
+
+Not run: the release run of all six releases, and a CI rehearsal of the
+commits after bb6a889 (the bench's test of the queue ranks, a comment-only
+change to it and documents); the release bars ran sign-off's function checks
+on commit e11e7e9.
