@@ -182,7 +182,6 @@ The own checks and the equivalence of the change ran after it and passed
 again, the open-tool pairing of the routed netlist in 459 s. The target's
 exit status is 2, from the sign-off verdict alone.
 
-Not run: the release run of all six releases, and a CI rehearsal of the
-commits after bb6a889 (the bench's test of the queue ranks, a comment-only
-change to it and documents); the release bars ran sign-off's function checks
-on commit e11e7e9.
+CI was rehearsed on commit bb6a889, before the test of the queue ranks, and
+on commit 4a47e28, after it, and every step passed (2,766 s and 2,030 s,
+``tools/README.rst``). Not run: the release run of all six releases.
