@@ -46,12 +46,17 @@ $(ECO_LAYOUT_DIR)/%.inputs: $$(ECO_STAGE_INPUTS_$$*) FORCE
 $(ECO_LAYOUT_DIR)/12_link_enable.odb $(ECO_LAYOUT_DIR)/scan_chains.txt &: $(ECO_LAYOUT_DIR)/link_enable.inputs
 	$(call run_eco_stage,link_enable,eco/link_enable.tcl)
 
-# the final database takes the name that the view scripts read
 $(ECO_LAYOUT_DIR)/13_link_enable_repair.odb $(ECO_LAYOUT_DIR)/htf_sector.final.def \
   $(ECO_LAYOUT_DIR)/htf_sector.final.v &: $(ECO_LAYOUT_DIR)/12_link_enable.odb $(ECO_LAYOUT_DIR)/link_enable_repair.inputs
 	$(call run_eco_stage,link_enable_repair,eco/link_enable_repair.tcl)
-	ln -sfn 13_link_enable_repair.odb $(ECO_LAYOUT_DIR)/11_eco.odb
+
+# the final database takes the name that the view scripts read, beside release
+# 1.0's clone record and floorplan figures, which its clone and floorplan
+# stages write ahead of its final database, a prerequisite of the first stage
+# here; the link comes after the copy, so that a failed copy leaves no target
+$(ECO_LAYOUT_DIR)/11_eco.odb: $(ECO_LAYOUT_DIR)/13_link_enable_repair.odb
 	cp $(LAYOUT_DIR)/clone_record.txt $(LAYOUT_DIR)/floorplan.txt $(ECO_LAYOUT_DIR)
+	ln -sfn 13_link_enable_repair.odb $@
 
 $(ECO_LAYOUT_DIR)/htf_sector.final.gds: $(ECO_LAYOUT_DIR)/htf_sector.final.def scripts/merge_gds.py
 	@echo "change stage gds"
@@ -61,7 +66,7 @@ $(ECO_LAYOUT_DIR)/htf_sector.final.gds: $(ECO_LAYOUT_DIR)/htf_sector.final.def s
 	  || { cat $(ECO_LAYOUT_DIR)/gds.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-eco-layout: $(ECO_LAYOUT_DIR)/htf_sector.final.gds
+eco-layout: $(ECO_LAYOUT_DIR)/11_eco.odb $(ECO_LAYOUT_DIR)/htf_sector.final.gds
 
 # the layout targets of release 1.0 on the change's folders; its databases are
 # taken as built, so that nothing of the release 1.0 chain is made there

@@ -39,16 +39,21 @@ $(LAYER_LAYOUT_DIR)/layer_enable.inputs: $(LAYER_STAGE_INPUTS) FORCE
 	@md5sum $(LAYER_STAGE_INPUTS) > $@.$$$$; \
 	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
-$(LAYER_LAYOUT_DIR)/13_layer_enable.odb: export LAYER_START_DB := $(abspath $(SPARE_LAYOUT_DIR)/12_spare_cells.odb)
+# the start on every target of the stage, since make may reach it through any of them
+LAYER_STAGE_TARGETS := $(addprefix $(LAYER_LAYOUT_DIR)/,13_layer_enable.odb htf_sector.final.def htf_sector.final.v \
+  scan_chains.txt layer_enable_registers.txt)
 
-$(LAYER_LAYOUT_DIR)/13_layer_enable.odb $(LAYER_LAYOUT_DIR)/htf_sector.final.def $(LAYER_LAYOUT_DIR)/htf_sector.final.v \
-  $(LAYER_LAYOUT_DIR)/scan_chains.txt &: $(LAYER_LAYOUT_DIR)/layer_enable.inputs
+$(LAYER_STAGE_TARGETS): export LAYER_START_DB := $(abspath $(SPARE_LAYOUT_DIR)/12_spare_cells.odb)
+
+$(LAYER_STAGE_TARGETS) &: $(LAYER_LAYOUT_DIR)/layer_enable.inputs
 	$(call run_change_stage,layer_enable,eco/layer_enable.tcl,$(LAYER_LAYOUT_DIR))
 
-# the final database takes the name that the view scripts read
-$(LAYER_LAYOUT_DIR)/11_eco.odb: $(LAYER_LAYOUT_DIR)/13_layer_enable.odb
-	ln -sfn 13_layer_enable.odb $@
+# the final database takes the name that the view scripts read, beside the
+# files that release 1.2's final database rule copies; the link comes after
+# the copy, so that a failed copy leaves no target
+$(LAYER_LAYOUT_DIR)/11_eco.odb: $(LAYER_LAYOUT_DIR)/13_layer_enable.odb $(SPARE_LAYOUT_DIR)/11_eco.odb
 	cp $(SPARE_LAYOUT_DIR)/clone_record.txt $(SPARE_LAYOUT_DIR)/floorplan.txt $(LAYER_LAYOUT_DIR)
+	ln -sfn 13_layer_enable.odb $@
 
 $(LAYER_LAYOUT_DIR)/htf_sector.final.gds: $(LAYER_LAYOUT_DIR)/htf_sector.final.def scripts/merge_gds.py
 	@echo "layer stage gds"
@@ -106,7 +111,7 @@ layer-own-checks: layer-views
 # the rtl with both patches against its synthesis with the equivalence
 # checker, and the changed routed netlist against that synthesis, with each
 # taken spare flop paired to its register
-layer-equiv: layer-synth $(LAYER_LAYOUT_DIR)/htf_sector.final.v
+layer-equiv: layer-synth $(LAYER_LAYOUT_DIR)/htf_sector.final.v $(LAYER_LAYOUT_DIR)/layer_enable_registers.txt
 	$(MAKE) equiv SYNTH_DIR=$(LAYER_SYNTH_DIR) RTL_FILES="$(LAYER_RTL_FILES)"
 	$(MAKE) equiv-routed EQUIV_ROUTED_NETLIST=$(LAYER_LAYOUT_DIR)/htf_sector.final.v \
 	  EQUIV_ROUTED_REFERENCE=$(LAYER_SYNTH_DIR)/htf_sector.synth.v EQUIV_ROUTED_DIR=$(LAYER_DIR)/equiv_routed \

@@ -74,18 +74,22 @@ $(RESET_LAYOUT_DIR)/reset_entry.inputs: $(RESET_STAGE_INPUTS) FORCE
 	@md5sum $(RESET_STAGE_INPUTS) > $@.$$$$; \
 	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
-$(RESET_LAYOUT_DIR)/14_reset_entry.odb: export RESET_START_DB := $(abspath $(LAYER_LAYOUT_DIR)/13_layer_enable.odb)
+# the start on every target of the stage, since make may reach it through any of them
+RESET_STAGE_TARGETS := $(addprefix $(RESET_LAYOUT_DIR)/,14_reset_entry.odb htf_sector.final.def htf_sector.final.v \
+  scan_chains.txt)
 
-$(RESET_LAYOUT_DIR)/14_reset_entry.odb $(RESET_LAYOUT_DIR)/htf_sector.final.def $(RESET_LAYOUT_DIR)/htf_sector.final.v \
-  $(RESET_LAYOUT_DIR)/scan_chains.txt &: $(RESET_LAYOUT_DIR)/reset_entry.inputs
+$(RESET_STAGE_TARGETS): export RESET_START_DB := $(abspath $(LAYER_LAYOUT_DIR)/13_layer_enable.odb)
+
+$(RESET_STAGE_TARGETS) &: $(RESET_LAYOUT_DIR)/reset_entry.inputs
 	$(call run_change_stage,reset_entry,eco/reset_entry.tcl,$(RESET_LAYOUT_DIR))
 
-# the final database takes the name that the view scripts read; release 1.3's
-# spare pairing stays with the layout
-$(RESET_LAYOUT_DIR)/11_eco.odb: $(RESET_LAYOUT_DIR)/14_reset_entry.odb
-	ln -sfn 14_reset_entry.odb $@
+# the final database takes the name that the view scripts read, beside the
+# files that release 1.3's final database rule copies and release 1.3's spare
+# pairing; the link comes after the copy, so that a failed copy leaves no target
+$(RESET_LAYOUT_DIR)/11_eco.odb: $(RESET_LAYOUT_DIR)/14_reset_entry.odb $(LAYER_LAYOUT_DIR)/11_eco.odb
 	cp $(LAYER_LAYOUT_DIR)/clone_record.txt $(LAYER_LAYOUT_DIR)/floorplan.txt \
 	  $(LAYER_LAYOUT_DIR)/layer_enable_registers.txt $(RESET_LAYOUT_DIR)
+	ln -sfn 14_reset_entry.odb $@
 
 $(RESET_LAYOUT_DIR)/htf_sector.final.gds: $(RESET_LAYOUT_DIR)/htf_sector.final.def scripts/merge_gds.py
 	@echo "reset stage gds"
@@ -146,7 +150,7 @@ reset-own-checks: reset-views
 # 1.3's spare flops paired to their registers. The synthesis builds the reset
 # of most registers as gates now that it comes from a flop, so the open tools
 # prove the outputs that the whole run leaves open one part at a time.
-reset-equiv: reset-synth $(RESET_LAYOUT_DIR)/htf_sector.final.v
+reset-equiv: reset-synth $(RESET_LAYOUT_DIR)/htf_sector.final.v $(RESET_LAYOUT_DIR)/11_eco.odb
 	$(MAKE) equiv SYNTH_DIR=$(RESET_SYNTH_DIR) RTL_FILES="$(RESET_RTL_FILES)"
 	$(MAKE) equiv-routed EQUIV_ROUTED_NETLIST=$(RESET_LAYOUT_DIR)/htf_sector.final.v \
 	  EQUIV_ROUTED_REFERENCE=$(RESET_SYNTH_DIR)/htf_sector.synth.v EQUIV_ROUTED_DIR=$(RESET_DIR)/equiv_routed \

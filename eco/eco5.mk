@@ -61,18 +61,22 @@ $(AXI_RESET_LAYOUT_DIR)/axi_reset_entry.inputs: $(AXI_RESET_STAGE_INPUTS) FORCE
 	@md5sum $(AXI_RESET_STAGE_INPUTS) > $@.$$$$; \
 	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
-$(AXI_RESET_LAYOUT_DIR)/15_axi_reset_entry.odb: export AXI_RESET_START_DB := $(abspath $(RESET_LAYOUT_DIR)/14_reset_entry.odb)
+# the start on every target of the stage, since make may reach it through any of them
+AXI_RESET_STAGE_TARGETS := $(addprefix $(AXI_RESET_LAYOUT_DIR)/,15_axi_reset_entry.odb htf_sector.final.def \
+  htf_sector.final.v scan_chains.txt)
 
-$(AXI_RESET_LAYOUT_DIR)/15_axi_reset_entry.odb $(AXI_RESET_LAYOUT_DIR)/htf_sector.final.def \
-  $(AXI_RESET_LAYOUT_DIR)/htf_sector.final.v $(AXI_RESET_LAYOUT_DIR)/scan_chains.txt &: \
-  $(AXI_RESET_LAYOUT_DIR)/axi_reset_entry.inputs
+$(AXI_RESET_STAGE_TARGETS): export AXI_RESET_START_DB := $(abspath $(RESET_LAYOUT_DIR)/14_reset_entry.odb)
+
+$(AXI_RESET_STAGE_TARGETS) &: $(AXI_RESET_LAYOUT_DIR)/axi_reset_entry.inputs
 	$(call run_change_stage,axi_reset_entry,eco/axi_reset_entry.tcl,$(AXI_RESET_LAYOUT_DIR))
 
-# the final database takes the name that the view scripts read
-$(AXI_RESET_LAYOUT_DIR)/11_eco.odb: $(AXI_RESET_LAYOUT_DIR)/15_axi_reset_entry.odb
-	ln -sfn 15_axi_reset_entry.odb $@
+# the final database takes the name that the view scripts read, beside the
+# files that release 1.4's final database rule copies; the link comes after
+# the copy, so that a failed copy leaves no target
+$(AXI_RESET_LAYOUT_DIR)/11_eco.odb: $(AXI_RESET_LAYOUT_DIR)/15_axi_reset_entry.odb $(RESET_LAYOUT_DIR)/11_eco.odb
 	cp $(RESET_LAYOUT_DIR)/clone_record.txt $(RESET_LAYOUT_DIR)/floorplan.txt \
 	  $(RESET_LAYOUT_DIR)/layer_enable_registers.txt $(AXI_RESET_LAYOUT_DIR)
+	ln -sfn 15_axi_reset_entry.odb $@
 
 $(AXI_RESET_LAYOUT_DIR)/htf_sector.final.gds: $(AXI_RESET_LAYOUT_DIR)/htf_sector.final.def scripts/merge_gds.py
 	@echo "axi reset stage gds"
@@ -135,7 +139,7 @@ axi-reset-own-checks: axi-reset-views
 # the rtl with its four patches against its synthesis with the equivalence
 # checker, and the changed routed netlist against that synthesis by the open
 # tools, one part at a time, as for release 1.4
-axi-reset-equiv: axi-reset-synth $(AXI_RESET_LAYOUT_DIR)/htf_sector.final.v
+axi-reset-equiv: axi-reset-synth $(AXI_RESET_LAYOUT_DIR)/htf_sector.final.v $(AXI_RESET_LAYOUT_DIR)/11_eco.odb
 	$(MAKE) equiv SYNTH_DIR=$(AXI_RESET_SYNTH_DIR) RTL_FILES="$(AXI_RESET_RTL_FILES)"
 	$(MAKE) equiv-routed EQUIV_ROUTED_NETLIST=$(AXI_RESET_LAYOUT_DIR)/htf_sector.final.v \
 	  EQUIV_ROUTED_REFERENCE=$(AXI_RESET_SYNTH_DIR)/htf_sector.synth.v EQUIV_ROUTED_DIR=$(AXI_RESET_DIR)/equiv_routed \

@@ -18,8 +18,9 @@ $(1)/spare_cells.inputs: $(SPARE_STAGE_INPUTS) $(2) FORCE
 	@md5sum $(SPARE_STAGE_INPUTS) $(2) > $$@.$$$$$$$$; \
 	  if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 
-$(1)/12_spare_cells.odb: export SPARE_START_DB = $(abspath $(2))
-$(1)/12_spare_cells.odb: export SPARE_MIX = $(abspath $(SPARE_MIX))
+# on every target of the stage, since make may reach it through any of them
+$(1)/12_spare_cells.odb $(1)/htf_sector.final.def $(1)/htf_sector.final.v: export SPARE_START_DB = $(abspath $(2))
+$(1)/12_spare_cells.odb $(1)/htf_sector.final.def $(1)/htf_sector.final.v: export SPARE_MIX = $(abspath $(SPARE_MIX))
 
 $(1)/12_spare_cells.odb $(1)/htf_sector.final.def $(1)/htf_sector.final.v &: $(1)/spare_cells.inputs
 	$$(call run_change_stage,spare_cells,eco/spare_cells.tcl,$(1))
@@ -56,10 +57,12 @@ $(SPARE_TRIAL_DIR)/paths_%.txt: $(SPARE_TRIAL_DIR)/13_spare_trial.odb eco/path_t
 spare-trial: $(SPARE_TRIAL_DIR)/paths_release_1_0.txt $(SPARE_TRIAL_DIR)/paths_spare_trial.txt
 	@cat $^
 
-# the final database takes the name that the view scripts read
-$(SPARE_LAYOUT_DIR)/11_eco.odb: $(SPARE_LAYOUT_DIR)/12_spare_cells.odb
-	ln -sfn 12_spare_cells.odb $@
+# the final database takes the name that the view scripts read, beside the
+# files that release 1.1's final database rule copies; the link comes after
+# the copy, so that a failed copy leaves no target
+$(SPARE_LAYOUT_DIR)/11_eco.odb: $(SPARE_LAYOUT_DIR)/12_spare_cells.odb $(ECO_LAYOUT_DIR)/11_eco.odb
 	cp $(ECO_LAYOUT_DIR)/clone_record.txt $(ECO_LAYOUT_DIR)/floorplan.txt $(ECO_LAYOUT_DIR)/scan_chains.txt $(SPARE_LAYOUT_DIR)
+	ln -sfn 12_spare_cells.odb $@
 
 $(SPARE_LAYOUT_DIR)/htf_sector.final.gds: $(SPARE_LAYOUT_DIR)/htf_sector.final.def scripts/merge_gds.py
 	@echo "spare stage gds"
