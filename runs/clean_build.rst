@@ -68,6 +68,7 @@ axi-reset``: with release 1.5's link and release 1.4's clone record removed,
 1.4's link also removed, the next run copied release 1.3's files, laid
 release 1.4's link, copied again and laid release 1.5's link.
 
-Not run in a fresh clone alone: ``make eco``, ``make spare`` and the own
-checks of each release. CI builds the layouts of releases 1.1 to 1.5 in
-order from a clean tree.
+``make eco`` (316 s) and ``make spare`` (328 s) also passed in fresh clones
+of 1fc5669, whose make rules are those of b387e1e. The own checks of each
+release were not run in a fresh clone alone. CI builds the layouts of
+releases 1.1 to 1.5 in order from a clean tree.
